@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case worked through the plan. A second reading of the plan added the
+cases S1 to S3. The test or run that covers each is named as it stands in the
+testbench (``+test=`` runs of the sign-off bench, and make targets of the
+project).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Elastic buffers read in lockstep from half fill sit at full at depths
+       4 and 6, and a lane that started earlier slips a word at every phase
+       step.
+     - serious
+     - Each lane's core side reads as soon as a word is visible and carries
+       its own valid. The skew buffers absorb start differences.
+     - ``make sim-depth``: depths 4, 8 and 16, lane phases 0.1, 0.5 and 0.9
+       cycle, starts 0, 3, 17 and 250 cycles apart, 20 ppm offsets
+   * - R2
+     - A lane reset alone stalls every lane's reads, and the other lanes
+       lose words while keeping a wrong lock.
+     - serious
+     - Per-lane reads. A lane reset drops the alignment of all sixteen PCS
+       lanes, which relock from the next markers.
+     - ``+test=lane_reset``: each lane reset alone in mid-traffic, short and
+       long pulses, relock and output checked
+   * - R3
+     - A 0.5 ns core reset ends before the lanes learn of it, so the core
+       reads stale entries.
+     - serious
+     - Flush handshake. Reads of a lane wait until its flush acknowledgement
+       has returned and dropped. The lane pointer is ignored while the lane's
+       reset status is set and for two cycles after.
+     - ``+test=core_reset``: pulses of 0.5 ns and 1, 2, 3 and 10 cycles at
+       random phases
+   * - R4
+     - A 16-bit phase count wraps when pulls are made with no data.
+     - serious
+     - A 17-bit fill, pulls counted only when a word is there, and a
+       saturated signed phase word.
+     - ``+test=phase_word``: pulls every cycle from reset, no pulls until
+       full, core reset while full
+   * - R5
+     - Two PCS lanes of one SerDes lane cannot be deskewed apart.
+     - serious
+     - Skew-buffer words hold one PCS lane. Every PCS lane has its own read
+       address and 482 ns of depth.
+     - ``+test=skew_pair``: two PCS lanes of one SerDes lane 180 ns apart
+   * - R6
+     - A slow core clock does not show in the block buffer fill.
+     - serious
+     - The phase word adds the elastic buffers' fill.
+     - ``+test=lanes_fast``: lane clocks 50 ppm fast
+   * - R7
+     - The codeword start mark does not locate pairs that start inside a
+       word.
+     - serious
+     - ``dec_cw_offset`` gives the start in units of eight symbols.
+     - The bench's decoder model frames every pair from the port signals in
+       every run
+   * - R8
+     - The throughput figure counts bits, not correct bits.
+     - serious
+     - The workload run skews the PCS lanes by up to 180 ns and checks every
+       payload word.
+     - ``+test=workload``
+   * - R9
+     - Case analysis in the flow hides shift paths behind clock gates from
+       hold repair.
+     - serious
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free.
+     - Sign-off hold in ``shift`` at the fast corner
+   * - R10
+     - The block's IR drop adds to the top's.
+     - serious
+     - The grid is designed for 2% from the M7 feed points.
+     - Sign-off IR with sources at the top's M8 pitch
+   * - R11
+     - One chain per lane clock exceeds 900 flops.
+     - minor
+     - Two chains per lane clock and twelve for the core.
+     - The floorplan and scan check on the placed design
+   * - R12
+     - The sizing step of two entries is larger than planned.
+     - minor
+     - The step is taken from the first synthesis.
+     - The cell report of the first synthesis at two depths
+   * - S1
+     - With a slow core clock at cold start the block never aligns, and the
+       phase word stays 0 while unaligned, so the DPLL is never told.
+     - serious
+     - The elastic term is sent while unaligned.
+     - ``make sim-long``: core 100 ppm slow with the standard marker spacing
+   * - S2
+     - After realignment the block buffer cannot refill, because input and
+       pulls both follow the core clock, and the DPLL then drives the
+       elastic buffers into overflow.
+     - serious
+     - Pulls are answered with ``frm_valid`` low until the buffer is primed
+       at SETPOINT, and the block-buffer term is left out of the phase word
+       until then.
+     - ``make sim-long``: lane reset with the framer pulling and a DPLL model
+   * - S3
+     - Depth 4, chosen for size, loses a word before the phase word can
+       show drift.
+     - serious
+     - A minimum depth of 6 is derived in the specification, and the depth
+       is chosen for size only among 6 to 16.
+     - The depth derivation in the specification; ``make sim-depth``

@@ -1,0 +1,170 @@
+Lateen-BMP interface
+====================
+
+This is what the block shows at its ports and registers. The function behind
+it is given in the Lateen-BMP specification.
+
+Parameters
+----------
+
+=================  =======  ===========================================
+parameter          default  meaning
+=================  =======  ===========================================
+``ELASTIC_DEPTH``  8        entries per lane elastic buffer, even, 4 to 16
+=================  =======  ===========================================
+
+Ports
+-----
+
+Every port is registered next to its pin. Budgets count from the mean clock
+arrival at the port registers.
+
+==================================  ===  =====  ==========  ============================================
+port                                dir  width  clock       function
+==================================  ===  =====  ==========  ============================================
+``rx_clkK`` (K = 0 to 3)            in   1                  lane K recovered clock
+``rx_rstK_n``                       in   1      async       lane K reset, active low
+``serdesK_data``                    in   100    rx_clkK     lane K word, earliest bit in bit 0
+``serdesK_valid``                   in   1      rx_clkK     lane K word present
+``core_clk``                        in   1                  core clock
+``core_rst_n``                      in   1      async       core reset, active low
+``dec_cw_data``                     out  400    core_clk    40 codeword symbols, symbol 0 in bits 9:0
+``dec_cw_valid``                    out  1      core_clk    ``dec_cw_data`` holds a word
+``dec_cw_start``                    out  1      core_clk    the word holds the first symbol of a pair
+``dec_cw_offset``                   out  3      core_clk    that symbol's index in the word, divided by 8
+``dec_blk_data``                    in   514    core_clk    block 0 in bits 256:0, block 1 in 513:257
+``dec_blk_valid``                   in   2      core_clk    bit 0: block 0 present; bit 1: block 1 present
+``frm_pull``                        in   1      core_clk    framer requests one payload word
+``frm_data``                        out  512    core_clk    payload word, earliest bit in bit 0
+``frm_valid``                       out  1      core_clk    ``frm_data`` answers a pull with data
+``dpll_phase``                      out  16     core_clk    signed phase word
+``cfg_in_data``                     in   32     core_clk    request word
+``cfg_in_valid``, ``cfg_in_last``   in   1      core_clk    request word present; last word of a packet
+``cfg_in_ready``                    out  1      core_clk    the block takes the request word
+``cfg_out_data``                    out  32     core_clk    reply word
+``cfg_out_valid``, ``cfg_out_last`` out  1      core_clk    reply word present; last word of a packet
+``cfg_out_ready``                   in   1      core_clk    the receiver takes the reply word
+``scan_en``                         in   1                  scan shift enable
+``scan_mode``                       in   1                  scan test mode, bypasses reset synchronizers
+``scan_in``                         in   20                 scan chain inputs
+``scan_out``                        out  20                 scan chain outputs
+==================================  ===  =====  ==========  ============================================
+
+SerDes lanes
+   A word is taken on each ``rx_clkK`` edge at which ``serdesK_valid`` is 1.
+   Words presented while the lane is in reset, or while the core has not
+   completed the lane's flush, are dropped.
+
+Codeword stream
+   ``dec_cw_valid`` is 1 for four cycles in each read round. The first valid
+   word after alignment starts the marker pair, with ``dec_cw_start`` 1 and
+   ``dec_cw_offset`` 0. Pairs of 1,088 symbols then start at symbol 0, 8, 16,
+   24 or 32 of a word. ``dec_cw_start`` and ``dec_cw_offset`` are 0 in words
+   that hold no pair start, and all of ``dec_cw_*`` are 0 while
+   ``dec_cw_valid`` is 0.
+
+Decoded blocks
+   ``dec_blk_valid`` is 0, 1 or 3; block 0 is earlier than block 1. The
+   block has no back-pressure. Blocks presented while unaligned are dropped.
+   After alignment the first accepted block starts the payload stream at bit
+   0 of the next payload word.
+
+Framer
+   A pull registered at edge 1 is answered at edge 4: the framer samples
+   ``frm_data`` and ``frm_valid`` on the fourth rising ``core_clk`` edge
+   after the edge at which ``frm_pull`` was sampled high, counting that edge
+   as the first. A pull can be made every cycle. ``frm_valid`` is 0 when the
+   buffer is not primed, and when a primed buffer has no readable word (an
+   underflow, counted in UNDERFLOW_COUNT). ``frm_data`` is 0 whenever
+   ``frm_valid`` is 0.
+
+DPLL
+   ``dpll_phase`` is updated every cycle. It is 0 in core reset. Otherwise it
+   is the saturated signed value, in bits, of the data held in the block
+   less SETPOINT, or, until the block buffer is primed, of the elastic term
+   alone (see the specification).
+
+Configuration packets
+---------------------
+
+Requests and replies are packets of 32-bit words. A word moves when valid and
+ready are both 1 in a cycle; ``last`` marks the final word. The block takes
+one request at a time: once the last word of a request is taken,
+``cfg_in_ready`` stays 0 until the last word of its reply has been taken.
+
+Request header:
+
+=========  =========================================
+bits       field
+=========  =========================================
+31:28      op: 1 write, 2 read
+27:16      tag, returned in the reply
+15:0       register address
+=========  =========================================
+
+A write is the header and one data word. A read is the header alone.
+
+Reply header:
+
+=========  =================================================
+bits       field
+=========  =================================================
+31:28      op, as requested
+27:16      tag, as requested
+15:8       0
+7:0        status: 0 done, 1 no such register, 2 unknown op,
+           3 wrong length
+=========  =================================================
+
+A read that is done replies with the header and the register's value; every
+other reply is the header alone. A request longer than its op allows is
+taken to its last word and answered with status 3, as is a write without a
+data word. A request with an error changes no register.
+
+Registers
+---------
+
+=======  =================  ======  ==========  ==================================================
+address  name               access  reset       content
+=======  =================  ======  ==========  ==================================================
+0x00     ID                 RO      0x4C420001  block identifier
+0x01     CONTROL            W       0           bit 0: write 1 to drop alignment and search again; reads 0
+0x02     AM_SPACING         RW      4096        bits 12:0: marker spacing in codeword pairs (20 to 8191)
+0x03     SETPOINT           RW      32768       bits 16:0: phase set point in bits, also the priming level
+0x04     STATUS             RO      0           bit 0 aligned, bit 1 primed, bits 7:4 lane K ready
+0x05     LOCK               RO      0           bit 4K+S: stream S of lane K is locked
+0x06     LANE_MAP_LO        RO      0           bits 4L+3:4L: stream (4K+S) that holds PCS lane L, L = 0 to 7
+0x07     LANE_MAP_HI        RO      0           the same for PCS lanes 8 to 15
+0x08     UNDERFLOW_COUNT    RW      0           bits 15:0: primed pulls that found no word, saturating
+0x09     REALIGN_COUNT      RW      0           bits 15:0: losses of alignment, saturating
+0x0A     ELASTIC_EVENTS     RW1C    0           bits 3:0 lane overflow, bits 11:8 lane occupancy warning
+=======  =================  ======  ==========  ==================================================
+
+Unused bits read 0. LANE_MAP holds the map taken at the last alignment.
+
+Requests that meet
+------------------
+
+Write and event in one cycle
+   A write to UNDERFLOW_COUNT or REALIGN_COUNT in the cycle of a counted
+   event stores the written value plus one. A bit of ELASTIC_EVENTS that is
+   set by an event in the cycle of a write of 1 to it stays set.
+
+AM_SPACING while aligned
+   A new spacing takes effect at each stream's next expected marker, so a
+   change while aligned drops the lock and the block aligns again on the new
+   spacing.
+
+Pull and write on one bank
+   A pull's read always takes the bank; the write waits in that bank's
+   staging queue. The payload order is kept.
+
+Transfers in the first cycle after a reset
+   A reset synchronizer releases on a rising edge of its clock, and the
+   registers behind it leave reset at the next edge. The SerDes word sampled
+   at that edge, the first after the release, is kept if the core has
+   finished the lane's flush, and dropped otherwise. ``cfg_in_ready`` rises
+   at the first ``core_clk`` edge after the core release, so a request word
+   presented in the first cycle is taken at the second edge. A pull sampled
+   at the first edge is answered with ``frm_valid`` low, since the buffer is
+   not primed.

@@ -1,0 +1,320 @@
+Lateen-BMP specification
+========================
+
+Lateen-BMP is one client port of a 400GbE-to-ODUflex bit-synchronous mapper,
+built as one flat level named ``lateen_bmp`` on ASAP7. Four SerDes lanes
+deliver 100-bit words on their own recovered clocks. Each lane crosses into
+the core clock through a flop elastic buffer. The sixteen PCS lanes are
+locked to their alignment markers, deskewed through SRAM skew buffers,
+slipped to the symbol and reordered, and a 400-bit codeword stream goes to
+the RS(544,514) decoder next to the block. Decoded 257b blocks come back,
+are packed bit for bit into 512-bit OPUflex payload words, and wait in an
+SRAM block buffer until the ODUflex framer pulls them. A phase detector
+reports the data held in the block to the DPLL that makes the core clock.
+
+The ports and registers are specified in the interface description
+(Lateen-BMP interface). This document gives the data format, the function of
+each unit, the clocking, the floorplan and the derivation of the main sizes
+and margins.
+
+Data format
+-----------
+
+Bit order
+   Every bus carries its earliest bit in bit 0. A 10-bit RS symbol holds its
+   first bit in bit 0. A word of n symbols holds symbol 0 (the earliest) in
+   bits 9:0.
+
+Client stream
+   The client stream is a sequence of 257-bit blocks. Block *b* carries client
+   bits 257b to 257b+256 in its bits 0 to 256.
+
+Codeword pairs
+   Codewords A and B of RS(544,514) are interleaved symbol by symbol into a
+   codeword pair of 1,088 symbols. Symbols 0 to 1,027 of a pair carry 10,280
+   message bits, which are 40 client blocks in order; symbols 1,028 to 1,087
+   carry parity. The block passes parity through and never checks it.
+
+Alignment markers
+   Every ``am_spacing`` codeword pairs (register AM_SPACING, reset value
+   4,096, which is the 163,840-block spacing of the standard), the first eight
+   client blocks of a pair are the marker group: sixteen 120-bit markers
+   followed by 136 bits of padding. Marker *n* is placed so that PCS lane *n*
+   receives it as twelve consecutive symbols.
+
+   =========  =====================================================
+   symbol     value (10 bits)
+   =========  =====================================================
+   0          0x2B5
+   1          0x0D3
+   2          0x3C6
+   3          0x159
+   4          {0, n[3:0], 1, ~n[3:0]} (bit 9 down to bit 0)
+   5 to 11    0x155
+   =========  =====================================================
+
+   The receiver matches symbols 0 to 4 and takes the PCS lane number from
+   symbol 4. Symbols 5 to 11 are not checked.
+
+PCS lanes
+   Symbol *i* of the codeword stream goes to PCS lane *i* mod 16, so one
+   codeword pair gives each PCS lane 68 symbols and the marker pair starts
+   every PCS lane with its marker.
+
+SerDes lanes
+   Each SerDes lane carries four PCS lanes, interleaved symbol by symbol. The
+   transmitter and the SerDes may place any PCS lane on any SerDes lane and in
+   any of the four interleave positions, may start the 100-bit words at any
+   bit of a symbol, and may skew any PCS lane against any other by up to
+   180 ns, including two PCS lanes on one SerDes lane. The four lane clocks
+   come from one far-end transmitter, so they share one long-term rate but
+   have no fixed phase.
+
+Clocking and resets
+-------------------
+
+==============================  ==========  ==========  =========================================
+clock                           func        shift       clocks
+==============================  ==========  ==========  =========================================
+``rx_clk0`` .. ``rx_clk3``      941 ps      10 ns       one lane's input register, elastic buffer
+                                                        write side and read-pointer synchronizer
+``core_clk``                    941 ps      10 ns       everything else, the twelve SRAMs too
+==============================  ==========  ==========  =========================================
+
+The five clocks are asynchronous to each other in both modes. Each domain has
+an active-low reset pin, asserted asynchronously and released through a
+``reset_sync`` in its own domain. Every other flop resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. In scan mode
+(``scan_mode`` at 1) each reset synchronizer passes its pin through.
+
+Core reset
+   A core reset, however short, lasts at least two core cycles inside the
+   block, because the reset synchronizer stretches it. It flushes every
+   lane's write side through a handshake: the core raises ``flush_req`` to
+   every lane, each lane empties its elastic buffer and answers with
+   ``flush_ack``, and the core drops ``flush_req`` once ``flush_ack`` has
+   returned. The core reads a lane only after that lane's ``flush_ack`` has
+   returned through a ``sync_cell`` and dropped again. During a core reset
+   ``cfg_in_ready`` is low, ``dec_cw_valid`` and ``frm_valid`` are low and
+   ``dpll_phase`` is 0.
+
+Lane reset
+   A lane reset alone flushes that lane's elastic buffer. The lane's reset
+   status crosses into the core through a ``sync_cell``. While it is set, and
+   for two core cycles after it clears, the core ignores the lane's write
+   pointer and holds its read pointer at 0. The reset clears the marker lock
+   of the lane's four PCS lanes and drops the alignment of all sixteen, so the
+   codeword stream stops and the packer and block buffer are flushed. The
+   lane keeps its bit offset, and the other lanes keep their marker lock and
+   keep being read, so none of them overflows. Alignment returns at the next
+   markers, within one marker period and the deskew window of the release.
+
+Ports in reset
+   No port accepts a transfer while the logic behind it is in reset. A SerDes
+   word presented while its lane is in reset, or while the core has not
+   finished the lane's flush, is dropped. Decoded blocks presented while the
+   block is unaligned are dropped. A pull while the block buffer is flushed or
+   not yet primed is answered with ``frm_valid`` low.
+
+Units and pipeline
+------------------
+
+Every unit below runs on ``core_clk`` except the write side of ``lane_rx``.
+Widths in brackets are per instance.
+
+lane_rx (four)
+   The input register samples ``serdesK_data`` and ``serdesK_valid`` on
+   ``rx_clkK``. A valid word is written to the entry named by the write
+   pointer. The elastic buffer has ``ELASTIC_DEPTH`` entries (even, 4 to 16).
+   The write and read pointers count modulo 2 x ``ELASTIC_DEPTH`` in a cyclic
+   Gray code (the reflected code of the next power of two, entered at an
+   offset of half the difference). Each pointer is launched from a register
+   with no logic after it and crosses through one ``sync_cell`` per bit.
+
+   The core side reads as soon as a word is visible through the synchronized
+   write pointer, at most one word a cycle, and registers it with its own
+   valid bit. Underflow therefore costs only a bubble. The visible fill (the
+   synchronized write pointer less the read pointer, after this cycle's read)
+   goes to the phase detector. A visible fill above ``ELASTIC_DEPTH`` can only
+   follow an overwrite, so it is reported as an overflow and drops the
+   alignment.
+
+   The write side also compares its pointer with the synchronized read
+   pointer. A write made while that occupancy has reached ``ELASTIC_DEPTH``
+   raises a warning, which crosses to the core as a toggle through a
+   ``sync_cell``. The occupancy seen there is late by the synchronizer, so the
+   warning is conservative: it says the write side could not prove the entry
+   was read.
+
+lane_align (four)
+   The bit aligner takes the 100 bits that start at the current bit offset
+   (0 to 9) in the last two words. The de-interleaver gives symbol *j* of an
+   aligned word to stream (2w + j) mod 4, where *w* counts the lane's words,
+   and each stream collects ten symbols into a skew-buffer word.
+
+   Each stream searches its own symbols for marker symbols 0 to 4. A marker
+   with a well-formed lane number locks the stream and records the PCS lane
+   number. A locked stream expects the next marker exactly ``am_spacing`` x 68
+   symbols later; a missing marker or another lane number there drops the
+   lock. While none of the lane's four streams is locked, the bit offset
+   advances by one (modulo 10) whenever 32 x ``am_spacing`` lane words pass
+   without a marker, and all four streams restart their search.
+
+   Each completed word goes to the skew buffer with a marker flag (the word
+   holds a marker's symbol 0) and that symbol's position, 0 to 9.
+
+skew_buffer (four)
+   Two ``sram_256x128`` per lane, each serving two streams of 128 words in its
+   lower and upper halves. Each macro alternates a write slot and a read slot
+   on the global slot phase: phase 0 writes its first stream, phase 1 reads
+   its first stream, phase 2 writes its second stream, phase 3 reads its
+   second stream. A completed word waits in a holding register for its
+   slot, at most three cycles, and the next word of that stream completes no
+   sooner than four cycles later. A 128-bit word holds 100 data bits, the
+   marker flag and the marker position. The address of the last marker word of
+   each stream is kept for the deskew.
+
+   The 128 words of a stream hold 1,280 symbols, 482 ns at the PCS-lane rate
+   of 2.5 symbols a cycle, against 180 ns of skew.
+
+deskew_control (one)
+   Once all sixteen streams are locked to sixteen different lane numbers, the
+   next marker written on any stream opens a window of 256 cycles (241 ns).
+   When every stream has written a marker inside the window, each stream's
+   read address is set to its marker word, its slip to its marker position,
+   and the lane map is taken from the lane numbers: the block is aligned. A
+   window that closes short is dropped and the next marker opens another.
+
+   The window is longer than the largest skew (191 cycles) and shorter than
+   the marker period less that skew, so it never pairs markers of two
+   periods. This needs an ``am_spacing`` of 20 pairs (544 cycles) or more.
+
+   While aligned, a read round starts at slot phase 0 whenever every stream
+   has an unread word; a round reads one word of every stream, so all sixteen
+   streams move in lockstep and one valid bit serves the rest of the pipeline.
+   The first round after alignment only preloads. Alignment is dropped when a
+   lane's reset status is set or its flush is pending, when a stream loses its
+   lock, when a skew buffer or an elastic buffer overflows, when the marker
+   words of one round disagree in flag or position between streams, or on a
+   write of CONTROL.realign.
+
+symbol_slip (one)
+   Each stream keeps the last two words it read (20 symbols) and presents
+   three symbols a cycle at its slip plus the offset of the cycle within the
+   round. PCS lanes 0 to 7 take 3, 2, 3, 2 symbols in the four cycles of a
+   round (offsets 0, 3, 5, 8); PCS lanes 8 to 15 take 2, 3, 2, 3 (offsets 0,
+   2, 5, 7).
+
+lane_crossbar (one)
+   In cycle *p* of a round, output symbol *j* (0 to 39) is head symbol
+   *j* div 16 of the stream that holds PCS lane (*j* + 8p) mod 16. The
+   400-bit output register drives ``dec_cw_data``. The crossbar counts the
+   symbol position within the codeword pair, starting at 0 with the first
+   word after alignment, which is the marker pair's first word. A word holds
+   a pair's first symbol when that position is 0 or above 1,048;
+   ``dec_cw_offset`` then gives that symbol's index in the word divided by
+   eight.
+
+packer (one)
+   The packer registers ``dec_blk_data`` and ``dec_blk_valid``. It keeps a
+   9-bit bit offset, the count of bits held. Its update adds 0, 257 or 514
+   and wraps at 512 in one cycle, and this loop holds nothing else. The
+   blocks follow in a two-stage rotate (by multiples of 32 bits, then by 0 to
+   31 bits) into a 1,025-bit window, and zero, one or two full 512-bit words
+   go to the block buffer in a cycle. Blocks are accepted only while aligned;
+   alignment loss clears the offset and the bits held.
+
+block_buffer (one)
+   Two banks, each two ``sram_64x256`` side by side, 512 bits by 64 words.
+   Word *n* of the stream goes to bank *n* mod 2. A framer pull is registered
+   at the first edge, the bank is read at the second, the SRAM output is
+   registered at the third, and the framer samples ``frm_data`` at the
+   fourth. Reads always win a bank; writes wait in a two-word staging queue
+   for each bank. A word is readable once it is in its SRAM.
+
+   After reset or alignment loss the buffer is empty and not primed. It
+   becomes primed once it holds SETPOINT bits (SETPOINT / 512 words, rounded
+   down). Until then pulls are answered with ``frm_valid`` low and are not
+   counted. A primed pull that finds no readable word returns ``frm_valid``
+   low and counts as an underflow. The fill (words in SRAM and staging) goes
+   to the phase detector.
+
+phase_detector (one)
+   The phase word is the client data held in the block, in bits, less a set
+   point, sent as a saturated signed 16-bit word. The elastic term is the sum
+   of the four visible elastic fills of lanes out of reset, each weighted by
+   94, the client bits that a lane word carries (100 x 514/544, rounded). Once
+   the block buffer is primed, the held data is the block buffer's fill in
+   bits, plus the packer's bit offset, plus the elastic term, less SETPOINT.
+   Before that (in alignment, before priming, or unaligned) only the elastic
+   term is sent, so a core clock that runs slow is reported before alignment
+   and before the block buffer can refill. In core reset the word is 0. A fill
+   sample reaches ``dpll_phase`` in four cycles.
+
+config_port (one)
+   Parses request packets, keeps the registers and sends one reply a request.
+   No configuration register reaches a lane clock domain.
+
+Wrappers
+   Every cell that is not plain logic sits behind a wrapper:
+   ``sram_256x128`` (``fakeram_256x128``), ``sram_64x256``
+   (``fakeram7_64x256``), ``clock_gate`` (``ICGx1``, whose test enable takes
+   ``scan_en``), ``sync_cell`` (two flops) and ``reset_sync``.
+
+Throughput
+----------
+
+Sustained throughput is 400 x 514 / 544 = 377.94 client bits per core cycle
+when the core and lane clocks run at one rate. Five codewords (2.5 pairs) fill
+exactly 68 cycles of the 400-bit stream, so throughput is measured over a
+multiple of 68 cycles.
+
+Elastic depth
+-------------
+
+A word becomes visible to the core 2.1 to 3.85 cycles after it is written:
+one to two cycles of synchronizer, up to one cycle of phase, and up to 0.85
+cycle of Gray path, bounded at 800 ps. The entry is overwritten
+``ELASTIC_DEPTH`` lane cycles after it is written. While the DPLL settles the
+core may run slower than the lanes, and the phase word sees that only as
+whole visible words. At least one whole word of visible fill growth must
+therefore fit between the read delay and the overwrite, with margin for lane
+wander:
+
+``ELASTIC_DEPTH`` >= 3.85 + 1 + 0.5, rounded up to an even number: 6.
+
+Depth 4 leaves 0.15 cycle at the worst read delay and loses a word before
+the phase word can show any drift, so it is not used although the range
+accepts it. The depth is chosen for size among 6 to 16.
+
+Floorplan
+---------
+
+The outline is an L: the decoder sits in a notch cut from the northeast
+corner, 40% of the width by 45% of the height. The utilization of the L's
+area is 52%.
+
+The skew buffers sit in the west half as four lane groups in a two-by-two
+array, lanes 0 and 1 in the north row and lanes 2 and 3 in the south row. In
+each group the two macros face each other across a channel that holds the
+lane's own logic, one mirrored so that both pin edges face the channel.
+Signals cross the macros on M5 to M7. The crossbar and symbol slip fill the
+space between the lane groups and the notch's west face, where the codeword
+pins are. The packer sits under the notch's inner corner, next to the
+decoded-block pins on the notch's south face. The block buffer's four macros
+form a facing pair at the east end of the lower arm, with the read register
+between them and the framer pins beyond. Configuration and the phase detector
+sit near the south edge.
+
+==========================  =================================================
+pins                        edge
+==========================  =================================================
+lane 0 to 3 with clocks     west, lane 0 to the north
+``dec_cw_*``                notch west face
+``dec_blk_*``               notch south face
+``frm_*``, ``dpll_*``       east edge of the lower arm
+``cfg_*``, ``core_clk``,    south
+``core_rst_n``, ``scan_*``
+==========================  =================================================
+
+Signals route on M1 to M7; M8 and M9 carry the top's power.
