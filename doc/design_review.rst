@@ -88,7 +88,9 @@ project).
    * - R11
      - One chain per lane clock exceeds 900 flops.
      - minor
-     - Two chains per lane clock and twelve for the core.
+     - Two chains per lane clock. The first synthesis held 19,000 core
+       flops, more than twelve chains of 900 can take, so the core has 24
+       chains and the block 32.
      - The floorplan and scan check on the placed design
    * - R12
      - The sizing step of two entries is larger than planned.

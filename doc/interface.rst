@@ -46,8 +46,8 @@ port                                dir  width  clock       function
 ``cfg_out_ready``                   in   1      core_clk    the receiver takes the reply word
 ``scan_en``                         in   1                  scan shift enable
 ``scan_mode``                       in   1                  scan test mode, bypasses reset synchronizers
-``scan_in``                         in   20                 scan chain inputs
-``scan_out``                        out  20                 scan chain outputs
+``scan_in``                         in   32                 scan chain inputs
+``scan_out``                        out  32                 scan chain outputs
 ==================================  ===  =====  ==========  ============================================
 
 SerDes lanes
@@ -162,8 +162,10 @@ Pull and write on one bank
 Transfers in the first cycle after a reset
    A reset synchronizer releases on a rising edge of its clock, and the
    registers behind it leave reset at the next edge. The SerDes word sampled
-   at that edge, the first after the release, is kept if the core has
-   finished the lane's flush, and dropped otherwise. ``cfg_in_ready`` rises
+   at that edge, the first after the release, is written to the elastic
+   buffer. The core starts reading the lane at the write pointer it sees when
+   the lane becomes ready, two to six core cycles after the release, so the
+   words written before that are dropped and the lane starts empty. ``cfg_in_ready`` rises
    at the first ``core_clk`` edge after the core release, so a request word
    presented in the first cycle is taken at the second edge. A pull sampled
    at the first edge is answered with ``frm_valid`` low, since the buffer is

@@ -102,7 +102,10 @@ Lane reset
    A lane reset alone flushes that lane's elastic buffer. The lane's reset
    status crosses into the core through a ``sync_cell``. While it is set, and
    for two core cycles after it clears, the core ignores the lane's write
-   pointer and holds its read pointer at 0. The reset clears the marker lock
+   pointer and holds its read pointer at 0. It then starts reading at the
+   write pointer it sees, so the words written since the release are dropped
+   and the lane starts empty rather than with a backlog it could never
+   drain at the common rate. The same start follows a core flush. The reset clears the marker lock
    of the lane's four PCS lanes and drops the alignment of all sixteen, so the
    codeword stream stops and the packer and block buffer are flushed. The
    lane keeps its bit offset, and the other lanes keep their marker lock and
@@ -286,6 +289,21 @@ wander:
 Depth 4 leaves 0.15 cycle at the worst read delay and loses a word before
 the phase word can show any drift, so it is not used although the range
 accepts it. The depth is chosen for size among 6 to 16.
+
+Test
+----
+
+Every flop except the reset synchronizers' is swapped to a scan flop after
+the floorplan and stitched by location after the first global placement.
+Chains never mix clocks and never end on a synchronizer's first stage, and
+none is longer than 900 flops at any elastic depth. The first full synthesis
+holds about 22,800 flops, 19,000 of them on ``core_clk``, so the core needs
+24 chains and each lane clock two: 32 chains in all, on ``scan_in[31:0]``
+and ``scan_out[31:0]``. Clock gates take ``scan_en`` on their test input, and
+the reset synchronizers pass their pins through in scan mode. The flow's
+constraints leave ``scan_en`` and ``scan_mode`` free, so that shift paths
+behind clock gates get hold repair; only the sign-off modes hold them by case
+analysis.
 
 Floorplan
 ---------

@@ -39,6 +39,7 @@ port                dir  width  domain    function
 ``core_clk``        in   1                core clock
 ``core_rst_n``      in   1      core      core reset, synchronous
 ``scan_mode``       in   1                bypasses the lane's reset synchronizer
+``scan_en``         in   1                clock gate test enable
 ``word_data``       out  100    core      registered word read from the elastic buffer
 ``word_valid``      out  1      core      ``word_data`` is new this cycle
 ``lane_ready``      out  1      core      flush done and lane status clear for two cycles

@@ -39,8 +39,8 @@ module lateen_bmp #(
   input  wire         cfg_out_ready,
   input  wire         scan_en,
   input  wire         scan_mode,
-  input  wire [19:0]  scan_in,
-  output wire [19:0]  scan_out
+  input  wire [31:0]  scan_in,
+  output wire [31:0]  scan_out
 );
 
   wire rst_n;
@@ -89,7 +89,7 @@ module lateen_bmp #(
   wire force_realign;
 
   // scan chains are stitched after placement
-  assign scan_out = 20'd0;
+  assign scan_out = 32'd0;
 
   // core reset
   reset_sync u_core_reset (
@@ -110,6 +110,7 @@ module lateen_bmp #(
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .word_data    (word_data[0]),
     .word_valid   (word_valid[0]),
     .lane_ready   (lane_ready[0]),
@@ -168,6 +169,7 @@ module lateen_bmp #(
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .word_data    (word_data[1]),
     .word_valid   (word_valid[1]),
     .lane_ready   (lane_ready[1]),
@@ -226,6 +228,7 @@ module lateen_bmp #(
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .word_data    (word_data[2]),
     .word_valid   (word_valid[2]),
     .lane_ready   (lane_ready[2]),
@@ -284,6 +287,7 @@ module lateen_bmp #(
     .core_clk     (core_clk),
     .core_rst_n   (rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .word_data    (word_data[3]),
     .word_valid   (word_valid[3]),
     .lane_ready   (lane_ready[3]),

@@ -1,0 +1,288 @@
+module config_port (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [31:0] cfg_in_data,
+  input  wire        cfg_in_valid,
+  input  wire        cfg_in_last,
+  output wire        cfg_in_ready,
+  output wire [31:0] cfg_out_data,
+  output wire        cfg_out_valid,
+  output wire        cfg_out_last,
+  input  wire        cfg_out_ready,
+  input  wire        aligned,
+  input  wire        primed,
+  input  wire [3:0]  lane_ready,
+  input  wire [15:0] stream_locked,
+  input  wire [63:0] stream_of_lane,
+  input  wire        underflow,
+  input  wire        realign,
+  input  wire [3:0]  elastic_overflow,
+  input  wire [3:0]  elastic_warn,
+  output wire [12:0] am_spacing,
+  output wire [16:0] setpoint,
+  output wire        force_realign
+);
+
+  localparam [3:0] OP_WRITE = 4'd1;
+  localparam [3:0] OP_READ = 4'd2;
+
+  localparam [7:0] STATUS_DONE = 8'd0;
+  localparam [7:0] STATUS_NO_REGISTER = 8'd1;
+  localparam [7:0] STATUS_UNKNOWN_OP = 8'd2;
+  localparam [7:0] STATUS_WRONG_LENGTH = 8'd3;
+
+  localparam [3:0] ADDRESS_ID = 4'h0;
+  localparam [3:0] ADDRESS_CONTROL = 4'h1;
+  localparam [3:0] ADDRESS_AM_SPACING = 4'h2;
+  localparam [3:0] ADDRESS_SETPOINT = 4'h3;
+  localparam [3:0] ADDRESS_STATUS = 4'h4;
+  localparam [3:0] ADDRESS_LOCK = 4'h5;
+  localparam [3:0] ADDRESS_LANE_MAP_LO = 4'h6;
+  localparam [3:0] ADDRESS_LANE_MAP_HI = 4'h7;
+  localparam [3:0] ADDRESS_UNDERFLOW_COUNT = 4'h8;
+  localparam [3:0] ADDRESS_REALIGN_COUNT = 4'h9;
+  localparam [3:0] ADDRESS_ELASTIC_EVENTS = 4'hA;
+
+  localparam [31:0] BLOCK_ID = 32'h4C42_0001;
+
+  reg         in_ready;
+  reg         busy;
+  wire        take;
+  wire        take_last;
+  reg         word_valid;
+  reg         word_last;
+  reg  [31:0] word;
+  reg  [1:0]  word_count;
+  reg  [3:0]  request_op;
+  reg  [11:0] request_tag;
+  reg  [3:0]  register_index;
+  reg         request_write;
+  reg         request_read;
+  reg         request_address_ok;
+  reg  [16:0] request_data;
+  reg  [15:0] request_data_next;
+  reg  [1:0]  request_length;
+  reg         request_complete;
+  wire        op_known;
+  wire        length_ok;
+  wire        address_ok;
+  reg  [7:0]  status;
+  wire        execute_write;
+  wire        execute_read;
+  reg  [31:0] register_value;
+  reg  [12:0] am_spacing_reg;
+  reg  [16:0] setpoint_reg;
+  reg  [15:0] underflow_count;
+  reg  [15:0] realign_count;
+  reg  [3:0]  overflow_events;
+  reg  [3:0]  warn_events;
+  reg         force_realign_reg;
+  wire [3:0]  overflow_clear;
+  wire [3:0]  warn_clear;
+  reg         out_valid;
+  reg         out_last;
+  reg  [31:0] out_data;
+  reg  [31:0] read_value;
+  wire        reply_taken;
+  wire        reply_done;
+
+  // request handshake
+  assign take = cfg_in_valid & in_ready;
+  assign take_last = take & cfg_in_last;
+  assign reply_taken = out_valid & cfg_out_ready;
+  assign reply_done = reply_taken & out_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      in_ready <= 1'b0;
+    end else if (take_last) begin
+      busy <= 1'b1;
+      in_ready <= 1'b0;
+    end else if (reply_done) begin
+      busy <= 1'b0;
+      in_ready <= 1'b1;
+    end else begin
+      in_ready <= ~busy;
+    end
+  end
+
+  // input register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word <= 32'd0;
+    end else begin
+      word_valid <= take;
+      word_last <= cfg_in_last;
+      word <= cfg_in_data;
+    end
+  end
+
+  // packet parser
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= 2'd0;
+      request_op <= 4'd0;
+      request_tag <= 12'd0;
+      register_index <= 4'd0;
+      request_write <= 1'b0;
+      request_read <= 1'b0;
+      request_address_ok <= 1'b0;
+      request_data <= 17'd0;
+      request_data_next <= 16'd0;
+      request_length <= 2'd0;
+      request_complete <= 1'b0;
+    end else begin
+      request_complete <= word_valid & word_last;
+      if (word_valid) begin
+        if (word_count == 2'd0) begin
+          request_op <= word[31:28];
+          request_tag <= word[27:16];
+          register_index <= word[3:0];
+          request_write <= (word[31:28] == OP_WRITE);
+          request_read <= (word[31:28] == OP_READ);
+          request_address_ok <= (word[15:0] <= {12'd0, ADDRESS_ELASTIC_EVENTS});
+        end
+        if (word_count == 2'd1) begin
+          request_data <= word[16:0];
+          request_data_next <= (word[15:0] == 16'hFFFF) ? 16'hFFFF : word[15:0] + 16'd1;
+        end
+        if (word_last) begin
+          word_count <= 2'd0;
+          request_length <= word_count + 2'd1;
+        end else if (word_count != 2'd2) begin
+          word_count <= word_count + 2'd1;
+        end
+      end
+    end
+  end
+
+  // request check
+  // request_length 3 stands for three words or more
+  assign op_known = request_write | request_read;
+  assign length_ok = request_write ? (request_length == 2'd2) : (request_length == 2'd1);
+  assign address_ok = request_address_ok;
+
+  always @(*) begin
+    if (!op_known)
+      status = STATUS_UNKNOWN_OP;
+    else if (!length_ok)
+      status = STATUS_WRONG_LENGTH;
+    else if (!address_ok)
+      status = STATUS_NO_REGISTER;
+    else
+      status = STATUS_DONE;
+  end
+
+  assign execute_write = request_complete & op_known & length_ok & address_ok & request_write;
+  assign execute_read = request_complete & op_known & length_ok & address_ok & request_read;
+
+  // register read
+  always @(*) begin
+    case (register_index)
+      ADDRESS_ID:              register_value = BLOCK_ID;
+      ADDRESS_AM_SPACING:      register_value = {19'd0, am_spacing_reg};
+      ADDRESS_SETPOINT:        register_value = {15'd0, setpoint_reg};
+      ADDRESS_STATUS:          register_value = {24'd0, lane_ready, 2'b00, primed, aligned};
+      ADDRESS_LOCK:            register_value = {16'd0, stream_locked};
+      ADDRESS_LANE_MAP_LO:     register_value = stream_of_lane[31:0];
+      ADDRESS_LANE_MAP_HI:     register_value = stream_of_lane[63:32];
+      ADDRESS_UNDERFLOW_COUNT: register_value = {16'd0, underflow_count};
+      ADDRESS_REALIGN_COUNT:   register_value = {16'd0, realign_count};
+      ADDRESS_ELASTIC_EVENTS:  register_value = {20'd0, warn_events, 4'd0, overflow_events};
+      default:                 register_value = 32'd0;
+    endcase
+  end
+
+  // control and settings
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      force_realign_reg <= 1'b0;
+      am_spacing_reg <= 13'd4096;
+      setpoint_reg <= 17'd32768;
+    end else begin
+      force_realign_reg <= execute_write & (register_index == ADDRESS_CONTROL) & request_data[0];
+      if (execute_write & (register_index == ADDRESS_AM_SPACING))
+        am_spacing_reg <= request_data[12:0];
+      if (execute_write & (register_index == ADDRESS_SETPOINT))
+        setpoint_reg <= request_data[16:0];
+    end
+  end
+
+  // event counters
+  // A write in the cycle of a counted event stores the written value plus one.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      underflow_count <= 16'd0;
+    end else if (execute_write & (register_index == ADDRESS_UNDERFLOW_COUNT)) begin
+      if (underflow)
+        underflow_count <= request_data_next;
+      else
+        underflow_count <= request_data[15:0];
+    end else if (underflow & (underflow_count != 16'hFFFF)) begin
+      underflow_count <= underflow_count + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      realign_count <= 16'd0;
+    end else if (execute_write & (register_index == ADDRESS_REALIGN_COUNT)) begin
+      if (realign)
+        realign_count <= request_data_next;
+      else
+        realign_count <= request_data[15:0];
+    end else if (realign & (realign_count != 16'hFFFF)) begin
+      realign_count <= realign_count + 16'd1;
+    end
+  end
+
+  // elastic events, write 1 to clear
+  assign overflow_clear = (execute_write & (register_index == ADDRESS_ELASTIC_EVENTS)) ? request_data[3:0] : 4'd0;
+  assign warn_clear = (execute_write & (register_index == ADDRESS_ELASTIC_EVENTS)) ? request_data[11:8] : 4'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_events <= 4'd0;
+      warn_events <= 4'd0;
+    end else begin
+      overflow_events <= (overflow_events & ~overflow_clear) | elastic_overflow;
+      warn_events <= (warn_events & ~warn_clear) | elastic_warn;
+    end
+  end
+
+  // reply stream
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_data <= 32'd0;
+      read_value <= 32'd0;
+    end else if (request_complete) begin
+      out_valid <= 1'b1;
+      out_last <= ~execute_read;
+      out_data <= {request_op, request_tag, 8'd0, status};
+      read_value <= register_value;
+    end else if (reply_taken) begin
+      if (out_last) begin
+        out_valid <= 1'b0;
+        out_last <= 1'b0;
+        out_data <= 32'd0;
+      end else begin
+        out_last <= 1'b1;
+        out_data <= read_value;
+      end
+    end
+  end
+
+  assign cfg_in_ready = in_ready;
+  assign cfg_out_data = out_data;
+  assign cfg_out_valid = out_valid;
+  assign cfg_out_last = out_last;
+  assign am_spacing = am_spacing_reg;
+  assign setpoint = setpoint_reg;
+  assign force_realign = force_realign_reg;
+
+endmodule
