@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set design lateen_bmp
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set lib_corner SS
+set lib_vts {LVT RVT SLVT}
+set lib_groups {AO INVBUF OA SEQ SIMPLE}
+# repairs add no scan flops, clock gates or flops without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+proc read_libraries {} {
+  global platform lib_corner lib_vts lib_groups macro_skew_master macro_bbuf_master
+  foreach vt $lib_vts {
+    foreach group $lib_groups {
+      foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]] {
+        read_liberty $file
+      }
+    }
+  }
+  read_liberty $platform/lib/NLDM/$macro_skew_master.lib
+  read_liberty $platform/lib/NLDM/$macro_bbuf_master.lib
+  set_dont_use $::dont_use_cells
+}
+
+proc read_physical {} {
+  global platform lib_vts macro_skew_master macro_bbuf_master
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $lib_vts {
+    set tag [dict get {LVT L RVT R SLVT SL} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$macro_skew_master.lef
+  read_lef $platform/lef/$macro_bbuf_master.lef
+}
+
+proc load_stage {name} {
+  global results
+  read_libraries
+  read_db $results/$name.odb
+  set_routing_layers -signal $::fp_signal_layers -clock $::fp_clock_layers
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+proc read_timing {} {
+  global platform
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+  return [expr {round(round($value / $grid) * $grid * 1000) / 1000.0}]
+}
+
+proc twin_of {name} {
+  foreach {plain scan} $::scan_twins {
+    if {[regsub "^${plain}(x\\d+_)" $name "${scan}\\1" twin]} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+proc outline {} {
+  global fp_notch_width_share fp_notch_height_share fp_grid fp_core_margin
+  set die [[ord::get_db_block] getDieArea]
+  set width [microns [$die xMax]]
+  set height [microns [$die yMax]]
+  set margin $fp_core_margin
+  return [dict create width $width height $height margin $margin \
+    notch_x [snap [expr {$width * (1.0 - $fp_notch_width_share)}] $fp_grid] \
+    notch_y [snap [expr {$height * (1.0 - $fp_notch_height_share)}] $fp_grid] \
+    left $margin bottom $margin right [expr {$width - $margin}] top [expr {$height - $margin}]]
+}

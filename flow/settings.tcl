@@ -1,0 +1,58 @@
+# floorplan
+set fp_width 250.0
+set fp_height 250.0
+set fp_notch_width_share 0.40
+set fp_notch_height_share 0.45
+set fp_utilization 52
+set fp_from_area 0
+set fp_grid 0.54
+set fp_core_margin 1.08
+set fp_site asap7sc7p5t
+set fp_signal_layers M2-M7
+set fp_clock_layers M4-M7
+
+# macros
+set macro_skew_master fakeram_256x128
+set macro_bbuf_master fakeram7_64x256
+set macro_skew_channel 24.0
+set macro_bbuf_channel 24.0
+set macro_halo 2.16
+
+# pins
+set pin_length 0.2
+set pin_layers_west {M6}
+set pin_layers_east {M6}
+set pin_layers_south {M5}
+set pin_layers_notch_west {M4 M6}
+set pin_layers_notch_south {M5 M7}
+set pin_edge_margin 4.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_min_row_width 14.0
+
+# power
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.4
+set pdn_m6_width 0.288
+set pdn_m6_pitch 5.4
+set pdn_m7_width 0.544
+set pdn_m7_pitch 10.8
+set pdn_macro_m5_width 0.12
+set pdn_macro_m5_pitch 2.4
+set pdn_macro_halo 0.54
+set pdn_v6_cut_pitch 0.078
+
+# scan
+set scan_twins {DFFHQN SDFH DFFLQN SDFL DFFHQ SDFH DFFLQ SDFL}
+set scan_sync_first_stage {*stage1_q*}
+set scan_chains {rx_clk0 2 rx_clk1 2 rx_clk2 2 rx_clk3 2 core_clk 24}
+set scan_max_length 900
+set scan_band 10.0
+
+# placement
+set place_density 0.62
+set place_timing_driven 1
+set place_seed 1
