@@ -1,0 +1,3 @@
+# port drive and load
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
