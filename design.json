@@ -20,33 +20,105 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk0", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk1", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk2", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk3", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst0_n", "active": "low", "sync": false},
-    {"port": "rx_rst1_n", "active": "low", "sync": false},
-    {"port": "rx_rst2_n", "active": "low", "sync": false},
-    {"port": "rx_rst3_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst3_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lateen_bmp_tb",
-    "files": ["tb/lateen_bmp_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/lateen_bmp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_lane",
+      "+test=reset_lane_long",
+      "+test=reset_core",
+      "+test=phase",
+      "+test=skew_pair",
+      "+test=skew_random",
+      "+test=skew_shuffle",
+      "+test=drift",
+      "+test=lane_start",
+      "+test=config"
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/spec.rst",
   "model": "model/lateen_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lateen_bmp.func.sdc"]},
-  "goal": {"figure": "bench_client_bits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lateen_bmp.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_client_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
