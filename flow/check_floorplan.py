@@ -394,6 +394,16 @@ def main():
                 return (comp, pin)
         return None
 
+    # repair may put buffers on a chain's links
+    def through_buffers(net):
+        for _ in range(64):
+            buffers = [comp for comp, pin in design["nets"].get(net, [])
+                       if comp != "PIN" and pin == "A" and components[comp]["master"].startswith("BUF")]
+            if len(buffers) != 1 or loads(net, "SI"):
+                return net
+            net = pin_net.get((buffers[0], "Y"))
+        return net
+
     def source_port(comp, pin):
         for _ in range(64):
             source = driver(pin_net.get((comp, pin)))
@@ -426,6 +436,7 @@ def main():
         net = port_net.get(f"scan_in[{index}]")
         members = []
         while True:
+            net = through_buffers(net)
             nxt = loads(net, "SI")
             if len(nxt) != 1 or nxt[0] in seen:
                 break

@@ -64,8 +64,10 @@ if {[llength $names] != 4} {
 }
 set east_x [expr {$right - $bbuf_width}]
 set west_x [expr {$east_x - $macro_bbuf_channel - $bbuf_width}]
-foreach name $names x [list $west_x $west_x $east_x $east_x] \
-    y [list $bottom [expr {$bottom + $bbuf_height}] $bottom [expr {$bottom + $bbuf_height}]] \
+# The upper macro's lowest pin lies 48 nm above its edge, too near the lower one's obstruction for
+# the router to reach, so the macros of a column stand apart.
+set upper_y [expr {$bottom + $bbuf_height + $macro_bbuf_gap}]
+foreach name $names x [list $west_x $west_x $east_x $east_x] y [list $bottom $upper_y $bottom $upper_y] \
     orient {MY MY R0 R0} {
   place_inside $name $x $y $orient
 }

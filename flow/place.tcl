@@ -11,6 +11,10 @@ report_tns
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# slew, capacitance and long wires, the scan chains and scan_en included
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,6 +16,7 @@ set macro_skew_master fakeram_256x128
 set macro_bbuf_master fakeram7_64x256
 set macro_skew_channel 24.0
 set macro_bbuf_channel 24.0
+set macro_bbuf_gap 1.08
 set macro_halo 2.16
 
 # pins
@@ -56,3 +57,36 @@ set scan_band 10.0
 set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
+
+# clock tree
+set cts_buffer BUFx12_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_wire_layer M5
+set cts_max_skew 40
+set cts_max_slew 60
+set cts_macro_pin clk
+set cts_macro_lead 60
+set cts_macro_corner slow
+set cts_macro_reach 120.0
+set cts_macro_delay 40.0
+set cts_macro_tries 8
+set cts_setup_margin 0
+set cts_hold_margin 10
+
+# global route
+# M6 carries the framer bus over the block buffer's east column to the east pins
+set groute_adjustments {M2-M5 0.25 M6-M7 0.15}
+set groute_setup_margin 0
+set groute_hold_margin 15
+
+# detailed route
+set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set droute_seed 1
+
+# final views
+# M8 and M9 carry only the top's grid, but the platform gives them no resistance
+set final_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# clock report
+set clock_insertion_limit 350
+set clock_skew_limit 80

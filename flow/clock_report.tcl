@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+set stage [setting CLOCK_STAGE 10_droute]
+set spef [setting CLOCK_SPEF ""]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT $clock_insertion_limit]
+set skew_limit [setting CLOCK_SKEW_LIMIT $clock_skew_limit]
+
+load_corners $stage
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+
+# parasitics: the stage's SPEF, else extracted from its wires, else estimated from the placement
+set routed [expr {[[[[ord::get_db_block] findBTerm core_clk] getNet] getWire] ne "NULL"}]
+if {$spef eq "" && $routed} {
+  set spef $results/$stage.clocks.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+if {$spef ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set source "parasitics from $spef"
+} else {
+  set_wire_rc -clock -layer $cts_wire_layer
+  estimate_parasitics -placement
+  set source "parasitics estimated from the placement"
+}
+
+puts "clock trees of $stage, $source"
+puts "insertion limit $insertion_limit ps, skew limit $skew_limit ps over flip-flop clock pins"
+puts ""
+puts [format "%-9s %-5s %6s %8s %8s %8s  %s" tree corner flops mean max skew verdict]
+set misses 0
+dict for {clock corners} [tree_figures] {
+  dict for {corner values} $corners {
+    dict with values {
+      set skew [expr {$max - $min}]
+      set verdict pass
+      if {$max > $insertion_limit || $skew > $skew_limit} {
+        set verdict "MISS"
+        incr misses
+      }
+      puts [format "%-9s %-5s %6d %8.1f %8.1f %8.1f  %s" $clock $corner $flops $mean $max $skew $verdict]
+    }
+  }
+}
+puts ""
+report_macro_leads $cts_macro_pin
+puts ""
+if {$misses} {
+  puts "clock report: $misses tree and corner figures miss their limits"
+  exit 1
+}
+puts "clock report: every tree meets its limits at both corners"
