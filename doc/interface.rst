@@ -10,7 +10,7 @@ Parameters
 =================  =======  ===========================================
 parameter          default  meaning
 =================  =======  ===========================================
-``ELASTIC_DEPTH``  8        entries per lane elastic buffer, even, 4 to 16
+``ELASTIC_DEPTH``  6        entries per lane elastic buffer, even, 4 to 16
 =================  =======  ===========================================
 
 Ports

@@ -1,5 +1,5 @@
 module lateen_bmp #(
-  parameter ELASTIC_DEPTH = 8
+  parameter ELASTIC_DEPTH = 6
 ) (
   input  wire         rx_clk0,
   input  wire         rx_rst0_n,
