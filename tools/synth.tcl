@@ -34,6 +34,12 @@ set_keep_hierarchy -all -min_size 50 -across
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# setup margin for placement
+# Synthesis spends all spare time on area and finishes at its constraint. The margin covers the wires,
+# scan flops and buffering that placement adds, which cost 40 to 70 ps on this block at 941 ps.
+set setup_margin 70
+set_clock_uncertainty -setup [expr {28 + $setup_margin}] [all_clocks]
+
 # clock gates stay even where their enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
