@@ -24,16 +24,18 @@ project).
      - serious
      - Each lane's core side reads as soon as a word is visible and carries
        its own valid. The skew buffers absorb start differences.
-     - ``make sim-depth``: depths 4, 8 and 16, lane phases 0.1, 0.5 and 0.9
-       cycle, starts 0, 3, 17 and 250 cycles apart, 20 ppm offsets
+     - ``+test=lane_start`` at the default depth, and ``make sim-depth`` at
+       depths 4, 8 and 16 with lane phases 0.1, 0.5 and 0.9 cycle, starts 0,
+       3, 17 and 250 cycles apart and lanes 20 ppm off for 100,000 cycles
    * - R2
      - A lane reset alone stalls every lane's reads, and the other lanes
        lose words while keeping a wrong lock.
      - serious
      - Per-lane reads. A lane reset drops the alignment of all sixteen PCS
        lanes, which relock from the next markers.
-     - ``+test=lane_reset``: each lane reset alone in mid-traffic, short and
-       long pulses, relock and output checked
+     - ``+test=reset_lane`` (1 ns pulses) and ``+test=reset_lane_long``
+       (10 us pulses): each lane reset alone in mid-traffic, relock and output
+       checked
    * - R3
      - A 0.5 ns core reset ends before the lanes learn of it, so the core
        reads stale entries.
@@ -41,26 +43,27 @@ project).
      - Flush handshake. Reads of a lane wait until its flush acknowledgement
        has returned and dropped. The lane pointer is ignored while the lane's
        reset status is set and for two cycles after.
-     - ``+test=core_reset``: pulses of 0.5 ns and 1, 2, 3 and 10 cycles at
-       random phases
+     - ``+test=reset_core``: pulses of 0.5 ns and 1, 2, 3 and 10 cycles at
+       random phases, with a request and a pull in the first cycle after each
    * - R4
      - A 16-bit phase count wraps when pulls are made with no data.
      - serious
      - A 17-bit fill, pulls counted only when a word is there, and a
        saturated signed phase word.
-     - ``+test=phase_word``: pulls every cycle from reset, no pulls until
-       full, core reset while full
+     - ``+test=phase``: pulls every cycle from reset, no pulls until full,
+       core reset while full, the phase word against the model every cycle
    * - R5
      - Two PCS lanes of one SerDes lane cannot be deskewed apart.
      - serious
      - Skew-buffer words hold one PCS lane. Every PCS lane has its own read
        address and 482 ns of depth.
-     - ``+test=skew_pair``: two PCS lanes of one SerDes lane 180 ns apart
+     - ``+test=skew_pair``: two PCS lanes of one SerDes lane 180 ns apart;
+       ``+test=skew_random`` and ``+test=skew_shuffle``: random skews
    * - R6
      - A slow core clock does not show in the block buffer fill.
      - serious
      - The phase word adds the elastic buffers' fill.
-     - ``+test=lanes_fast``: lane clocks 50 ppm fast
+     - ``+test=drift``: lane clocks 50 ppm fast for 60,000 cycles
    * - R7
      - The codeword start mark does not locate pairs that start inside a
        word.
@@ -102,7 +105,8 @@ project).
        phase word stays 0 while unaligned, so the DPLL is never told.
      - serious
      - The elastic term is sent while unaligned.
-     - ``make sim-long``: core 100 ppm slow with the standard marker spacing
+     - ``make sim-long``, ``+test=slow_core``: core 100 ppm slow at cold
+       start with the standard marker spacing and a DPLL model in the bench
    * - S2
      - After realignment the block buffer cannot refill, because input and
        pulls both follow the core clock, and the DPLL then drives the
@@ -111,7 +115,8 @@ project).
      - Pulls are answered with ``frm_valid`` low until the buffer is primed
        at SETPOINT, and the block-buffer term is left out of the phase word
        until then.
-     - ``make sim-long``: lane reset with the framer pulling and a DPLL model
+     - ``make sim-long``, ``+test=reset_dpll``: a lane reset in mid-traffic
+       with the framer pulling and a DPLL model in the bench
    * - S3
      - Depth 4, chosen for size, loses a word before the phase word can
        show drift.

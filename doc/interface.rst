@@ -84,6 +84,26 @@ DPLL
    less SETPOINT, or, until the block buffer is primed, of the elastic term
    alone (see the specification).
 
+Resets
+------
+
+Each of the five clock domains has its own reset pin, asserted
+asynchronously and released through a synchronizer in its domain.
+
+==================  ================================================================================
+reset alone         seen at the ports
+==================  ================================================================================
+``rx_rstK_n``       Lane K's words are dropped from the assertion until the core sees the release.
+                    The alignment of all sixteen PCS lanes drops: ``dec_cw_valid`` falls, the block
+                    buffer is flushed and ``frm_valid`` stays 0 until it is primed again, and
+                    REALIGN_COUNT counts one loss. The other lanes keep being read. The block aligns
+                    again at the markers after the release. The registers keep their values.
+``core_rst_n``      Every core register returns to its reset value, every lane's elastic buffer is
+                    flushed, and the block searches for alignment from the start. While the reset
+                    acts, ``cfg_in_ready``, ``cfg_out_valid``, ``dec_cw_valid`` and ``frm_valid`` are 0
+                    and ``dpll_phase`` is 0. A pulse of any width, 0.5 ns included, has this effect.
+==================  ================================================================================
+
 Configuration packets
 ---------------------
 
@@ -119,7 +139,11 @@ bits       field
 A read that is done replies with the header and the register's value; every
 other reply is the header alone. A request longer than its op allows is
 taken to its last word and answered with status 3, as is a write without a
-data word. A request with an error changes no register.
+data word. A request with an error changes no register. Where several errors
+apply, status 2 is given before 3, and 3 before 1. A write to a read-only
+register is done and changes nothing. A value written to AM_SPACING is kept
+as written; values below 20 are outside the range in which the deskew
+window works.
 
 Registers
 ---------

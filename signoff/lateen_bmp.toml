@@ -29,3 +29,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the placement flow"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*.write_gray", "u_rx*.read_gray", "u_rx*.lane_status", "u_rx*.flush_req", "u_rx*.flush_ack", "u_rx*.warn_toggle"]
+reason = "Gray pointers of the elastic buffers, the lane reset status, the flush handshake and the warning toggle, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx*.slot[*].word"]
+to = ["u_rx*.word_data_reg"]
+reason = "an elastic buffer entry is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst*_n", "core_rst_n"]
+reason = "outside reset pins, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rx_rst*_n", "core_rst_n"]
+reason = "in scan mode the reset synchronizers pass their pins through, so the tester drives the resets directly"

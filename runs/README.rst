@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the slow
+corner for setup and at the fast corner for hold, in the flow's own timing
+unless marked. Area is standard-cell area without fill and taps.
+
+===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
+date         depth    stage reached  setup WNS     setup TNS    hold WNS    overflow  router DRC    record
+===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
+2026-12-20   8        placement      -69.0 ps      not kept     not judged  n/a       n/a           2026-12-20-placement-trial.rst
+2026-12-20   8        placement      -40.8 ps      -41 ps       not judged  n/a       n/a           2026-12-20-placement-trial.rst
+2026-12-20   8        routed         +25.0 ps (S)  0            +8.1 ps (S) 0         1,842 (N)     2026-12-20-first-route.rst
+2026-12-20   6        placement      -42.1 ps      not kept     not judged  n/a       n/a           this table
+2026-12-20   6        routed         +26.3 ps      0            +9.9 ps     0         1,842 (N)     this table
+===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
+
+(S) sign-off's figure. (N) every marker lies between a pin on a notch face
+and the notch, which the router counts as an obstruction; none is between
+two wires.
