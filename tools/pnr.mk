@@ -35,7 +35,7 @@ $(PNR_PLACED_DEF) $(PNR_PLACED_NETLIST): $(PNR_DIR)/7_place.odb
 $(PNR_DIR)/7_place.png: flow/picture.tcl $(PNR_DIR)/7_place.odb
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(PNR_OPENROAD) flow/picture.tcl > $(PNR_DIR)/7_place_picture.log 2>&1
 
-.PHONY: place check-floorplan pnr pnr-floorplan pnr-macros pnr-pins pnr-taps pnr-grid pnr-scan pnr-place pnr-picture pnr-check pnr-clean
+.PHONY: place check-floorplan pnr pnr-gate pnr-floorplan pnr-macros pnr-pins pnr-taps pnr-grid pnr-scan pnr-place pnr-picture pnr-check pnr-clean
 place: pnr-place
 check-floorplan: pnr-check
 pnr: pnr-place pnr-picture pnr-check
@@ -47,6 +47,13 @@ pnr-grid: $(PNR_DIR)/5_grid.odb
 pnr-scan: $(PNR_DIR)/6_scan.odb
 pnr-place: $(PNR_DIR)/7_place.odb
 pnr-picture: $(PNR_DIR)/7_place.png
+
+# the placed design under the strict run mode: an SDC object that matches nothing stops it, and it ends
+# on legal placement, a whole grid, clocked registers and timed endpoints
+pnr-gate: $(PNR_DIR)/7_place.odb flow/gate.tcl
+	$(PNR_ENV) $(LAYPNR) --no-guess -log $(PNR_DIR)/gate.log flow/gate.tcl > /dev/null || \
+	  { grep -E "ERROR|Check|run ends|unconnected" $(PNR_DIR)/gate.log | tail -n 20; exit 1; }
+	@grep "run ends" $(PNR_DIR)/gate.log
 
 pnr-check: $(PNR_DIR)/7_place.odb
 	python3 flow/check_floorplan.py --platform $(PNR_PLATFORM) $(PNR_DIR)/7_place.def

@@ -32,6 +32,10 @@ set_design_rules -same_polarity
 # units grouped for the cell counts, then written flat with their paths
 set_keep_hierarchy -all -min_size 50 -across
 
+# The reset synchronizers keep their borders, so that the raw reset pin reaches nothing but the
+# synchronizer and its scan bypass, and case analysis on scan_mode cuts it in func.
+set_keep_hierarchy reset_sync
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # setup margin for placement
