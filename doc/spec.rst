@@ -109,8 +109,10 @@ Lane reset
    of the lane's four PCS lanes and drops the alignment of all sixteen, so the
    codeword stream stops and the packer and block buffer are flushed. The
    lane keeps its bit offset, and the other lanes keep their marker lock and
-   keep being read, so none of them overflows. Alignment returns at the next
-   markers, within one marker period and the deskew window of the release.
+   keep being read, so none of them overflows. The lane's four PCS lanes
+   lock at the first markers after the release, and the markers of the
+   following period open the deskew window, so alignment returns within two
+   marker periods and the window of the release.
 
 Ports in reset
    No port accepts a transfer while the logic behind it is in reset. A SerDes
