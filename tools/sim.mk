@@ -1,9 +1,11 @@
 SIM_DIR ?= $(BUILD)/sim
 SIM_PERIOD ?= 0.941
-SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS = $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 SIM_SOURCES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(SIM_CELLS)
 SIM_BENCH_RUNS = $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
-SIM_DEPTHS = 4 8 16
+SIM_DEPTHS = 4 6 8 16
 SIM_PHASES = 0.1 0.5 0.9
 POPPY = poppy sim -I tb
 
