@@ -19,6 +19,21 @@ module reset_sync (
   end
 
   // scan bypass
-  assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+  // Kit cells, so that synthesis cannot fold the raw pin into a consensus
+  // term that case analysis on scan_mode would leave live in func.
+  wire scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage2_q),
+    .Y  (rst_n_out)
+  );
 
 endmodule
