@@ -47,6 +47,9 @@ set_clock_uncertainty -setup [expr {28 + $setup_margin}] [all_clocks]
 # clock gates stay even where their enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# reset bypass cells as instantiated
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/$top.v
