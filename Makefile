@@ -1,4 +1,5 @@
 ELASTIC_DEPTH ?= 6
+FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 

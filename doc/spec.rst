@@ -338,3 +338,26 @@ lane 0 to 3 with clocks     west, lane 0 to the north
 ==========================  =================================================
 
 Signals route on M1 to M7; M8 and M9 carry the top's power.
+
+The L's area is the bounding box less the notch, 0.82 of the box. The twelve
+macros take 17,460 um2 (eight of 16.72 x 84.0 um and four of 33.25 x 46.8
+um). The first placed netlist holds 14,540 um2 of cells and taps, so the L
+needs 61,540 um2 for 52%, a bounding box of about 277 um. The first layouts
+use the plan's 250 um box (51,250 um2 of L, 63.7% used); the outline is
+derived from the measured cell area when the RTL is frozen.
+
+Clock trees
+-----------
+
+Each tree is held to 350 ps of insertion and 80 ps of skew over its
+flip-flop clock pins at the slow and fast corners. The core tree starts at
+``core_clk`` on the south edge below the notch's inner corner and reaches
+both arms of the L. Each lane tree serves its lane's receive side, which
+sits by its pins on the west edge. The SRAM clock pins are taken off the
+tree while it is built and then fed from a point of the register tree about
+60 ps earlier than the registers around them, so that the macros' 50 ps
+hold time is met without hold buffers on their 2,100 inputs.
+
+The Gray pointer buses and the elastic-buffer words are bounded at 800 ps
+from launch register to synchronizer, with clock latency ignored, against
+the 2.1 to 3.85 cycles of read delay that the elastic depth allows for.
