@@ -11,10 +11,11 @@ date         depth    stage reached  setup WNS     setup TNS    hold WNS    over
 2026-12-20   8        placement      -69.0 ps      not kept     not judged  n/a       n/a           2026-12-20-placement-trial.rst
 2026-12-20   8        placement      -40.8 ps      -41 ps       not judged  n/a       n/a           2026-12-20-placement-trial.rst
 2026-12-20   8        routed         +25.0 ps (S)  0            +8.1 ps (S) 0         1,842 (N)     2026-12-20-first-route.rst
-2026-12-20   6        placement      -42.1 ps      not kept     not judged  n/a       n/a           this table
+2026-12-20   6        placement      -42.1 ps      -45.2 ps     -12.0 ps    n/a       n/a           2026-12-20-synthesis.rst
 2026-12-20   6        routed         +26.3 ps      0            +9.9 ps     0         1,842 (N)     this table
 ===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
 
-(S) sign-off's figure. (N) every marker lies between a pin on a notch face
+Placement rows are read with ideal clocks and placement parasitics, so
+their hold figures come before any hold repair. (S) sign-off's figure. (N) every marker lies between a pin on a notch face
 and the notch, which the router counts as an obstruction; none is between
 two wires.
