@@ -36,5 +36,11 @@ Equivalence
    changed into a buffer was found not equivalent at ``cfg_in_ready``
    (exit 1).
 
-Not shown yet: an unconnected supply pin in the gate (the check counts the
-pins of every instance, and the grid check was seen to pass only).
+   The gate on the placed database with the VDD pin of one cell
+   disconnected:
+
+   .. code-block:: text
+
+      supply pin _10185_/VDD is not connected
+      unconnected supply pins: 1
+      Error: gate.tcl, 31 1 supply pins are not connected
