@@ -24,14 +24,26 @@ word shows its fill, ``skew_pair`` overruns each lane's skew buffers while
 the other lanes stop, and ``skew_shuffle`` pulls every cycle while blocks
 arrive so that reads and writes meet on the banks.
 
-=====================  ===============  ===============
-draw                   before           after
-=====================  ===============  ===============
-all modules (30)       25 caught        28 caught
-control logic (20)     18 caught        18 caught
-=====================  ===============  ===============
+A second change ends ``reset_lane`` at AM_SPACING 500, where a locked
+stream must keep its lock for 2,400 cycles, which catches a countdown bit
+that only spacings of about 482 pairs or more reach (survivor 105).
 
-Survivors after the change: 3 and 23 over all modules, and in control logic
-96 (``u_skew3`` marker position taken without a commit) and 105 (a bit of
-the marker countdown that only an AM_SPACING of about 482 pairs or more
-reaches).
+=====================  ===============  ===============  ===============
+draw                   first            second           third
+=====================  ===============  ===============  ===============
+all modules (30)       25 caught        28 caught        28 caught
+control logic (20)     18 caught        18 caught        19 caught
+=====================  ===============  ===============  ===============
+
+Three survivors remain, and are listed as weaknesses of the bench:
+
+- 3: an elastic overflow pulse of two cycles drops one more lane word after
+  an overflow. The specification does not say where reading resumes after
+  an overflow, so the bench does not pin it.
+- 23: a skew-buffer stream reports overflow on reaching 128 unread words
+  rather than on a write at 128. Exposing it needs a stream stopped at
+  exactly 128 words, which the word boundaries, not visible at the ports,
+  make impractical to arrange.
+- 96: a marker position is taken one to three cycles early with the same
+  value; its only reader samples it once the deskew window closes, so no
+  port can differ.
