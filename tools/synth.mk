@@ -22,7 +22,7 @@ synth_run = mkdir -p $(1) && \
   SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
   gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
-.PHONY: synth cells eqcheck eqcheck-placed
+.PHONY: synth cells equiv equiv-placed
 
 synth: $(SYNTH_DIR)/lateen_bmp.v
 
@@ -51,7 +51,7 @@ eqcheck_libs = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SYNTH_LIBS),'$(li
 
 eqcheck_job = sed -e "s|@LIBERTY@|$(eqcheck_libs)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" $(1) > $(2)
 
-eqcheck: $(SYNTH_DIR)/lateen_bmp.v
+equiv: $(SYNTH_DIR)/lateen_bmp.v
 	rm -rf $(EQCHECK_DIR)/synth && mkdir -p $(EQCHECK_DIR)/synth/in
 	gatesyn ref --hierarchical --top lateen_bmp -G ELASTIC_DEPTH=$(ELASTIC_DEPTH) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  --findings $(EQCHECK_DIR)/synth/in/reference.findings -o $(EQCHECK_DIR)/synth/in/reference.v $(RTL_FILES) \
@@ -64,7 +64,7 @@ eqcheck: $(SYNTH_DIR)/lateen_bmp.v
 
 # The placed netlist has scan chains. They are held off by scan_en, and scan_out, which the RTL ties low,
 # is taken off both designs.
-eqcheck-placed: $(EQCHECK_PLACED_NETLIST) $(SYNTH_DIR)/lateen_bmp.v
+equiv-placed: $(EQCHECK_PLACED_NETLIST) $(SYNTH_DIR)/lateen_bmp.v
 	rm -rf $(EQCHECK_DIR)/placed && mkdir -p $(EQCHECK_DIR)/placed/in
 	gatesyn ref --hierarchical --top lateen_bmp -G ELASTIC_DEPTH=$(ELASTIC_DEPTH) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/placed/in/reference.findings \
