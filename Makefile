@@ -25,7 +25,7 @@ mutants:
 early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
 
-test: bench mutants place pnr-gate eqcheck-placed early check-floorplan
+test: bench mutants place pnr-gate equiv-placed early check-floorplan
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
