@@ -291,7 +291,9 @@ module lane_rx #(
   // flush handshake, core side
   // The request waits sixteen cycles after a core reset with flush_req low,
   // so that an acknowledge still in flight from an earlier flush has dropped
-  // and cannot be taken as the answer to this one.
+  // and cannot be taken as the answer to this one. It also waits while the
+  // lane is in reset, because the acknowledge holds through a lane reset and
+  // is undefined until the lane's first release after power-up.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       flush_state <= SETTLE;
@@ -302,7 +304,7 @@ module lane_rx #(
         SETTLE: begin
           if (settle_count != 4'd15) begin
             settle_count <= settle_count + 4'd1;
-          end else if (!core_flush_ack) begin
+          end else if (!core_flush_ack && !core_lane_status) begin
             flush_state <= REQUEST;
             flush_req <= 1'b1;
           end
