@@ -11,3 +11,8 @@ source constraints/core_ports.sdc
 source constraints/scan_ports.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc
+
+# The test controls change only while the tester holds every clock still between shift and
+# capture, and sign-off holds them constant in both modes. Left timed here they cost a fast
+# scan_en tree and thousands of hold buffers on scan enable pins that no mode times.
+set_false_path -from [get_ports {scan_en scan_mode}]
