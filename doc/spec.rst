@@ -341,10 +341,13 @@ Signals route on M1 to M7; M8 and M9 carry the top's power.
 
 The L's area is the bounding box less the notch, 0.82 of the box. The twelve
 macros take 17,460 um2 (eight of 16.72 x 84.0 um and four of 33.25 x 46.8
-um). The first placed netlist holds 14,540 um2 of cells and taps, so the L
-needs 61,540 um2 for 52%, a bounding box of about 277 um. The first layouts
-use the plan's 250 um box (51,250 um2 of L, 63.7% used); the outline is
-derived from the measured cell area when the RTL is frozen.
+um). The outline is derived from the synthesized netlist of the frozen RTL:
+its cells with scan flops in place of plain ones, the taps that the rows
+will need and the macros come to 31,259 um2, which fills 52% of an L in a
+bounding box of 273.4 um, snapped to 273.24 x 273.24 um on the 0.54 um grid
+(74,660 um2, with an L of 61,230 um2 and 60,054 um2 inside the core margin).
+The floorplan script computes this outline itself, so the figure follows
+the netlist.
 
 Clock trees
 -----------

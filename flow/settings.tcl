@@ -4,7 +4,7 @@ set fp_height 250.0
 set fp_notch_width_share 0.40
 set fp_notch_height_share 0.45
 set fp_utilization 52
-set fp_from_area 0
+set fp_from_area 1
 set fp_grid 0.54
 set fp_core_margin 1.08
 set fp_site asap7sc7p5t
