@@ -51,6 +51,35 @@ dict for {clock corners} [tree_figures] {
   }
 }
 puts ""
+
+# where each tree's flip-flops and buffers lie
+puts [format "%-9s %7s %7s  %s" tree flops buffers "extent x0 y0 x1 y1 (um)"]
+foreach clock [lmap object [all_clocks] {get_full_name $object}] {
+  set xs {}
+  set ys {}
+  set sinks [flop_clock_pins $clock]
+  set insts [lmap pin $sinks {[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]}]
+  set buffers 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match "*_$clock*" [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend insts [$iterm getInst]
+        incr buffers
+      }
+    }
+  }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [microns [$box xMin]] [microns [$box xMax]]
+    lappend ys [microns [$box yMin]] [microns [$box yMax]]
+  }
+  puts [format "%-9s %7d %7d  %7.1f %7.1f %7.1f %7.1f" $clock [llength $sinks] $buffers \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+puts ""
 report_macro_leads $cts_macro_pin
 puts ""
 if {$misses} {

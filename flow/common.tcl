@@ -85,3 +85,43 @@ proc outline {} {
     notch_y [snap [expr {$height * (1.0 - $fp_notch_height_share)}] $fp_grid] \
     left $margin bottom $margin right [expr {$width - $margin}] top [expr {$height - $margin}]]
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [lmap pin [$inst getITerms] {
+      expr {[$pin isInputSignal] ? $pin : [continue]}
+    }]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      error "clock of [[$iterm getInst] getName] passes through [$inst getName]"
+    }
+  }
+  error "clock of [[$iterm getInst] getName] is too deep"
+}

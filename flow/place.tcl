@@ -3,6 +3,45 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 6_scan
 read_timing
 
+# each lane's receive unit in the channel of its skew-buffer group, so that its tree stays there
+# The whole unit goes, the read side too: the placer keeps other cells out of a region, so the read
+# multiplexer would otherwise sit outside, far from the entries it selects.
+set block [ord::get_db_block]
+set lane_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rx([0-3])\.} [$inst getName] -> lane]} {
+    dict lappend lane_cells $lane $inst
+  }
+}
+foreach lane {0 1 2 3} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [string match "u_skew$lane.*" [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] != 2} {
+    error "lane $lane has [llength $boxes] skew-buffer macros, not 2"
+  }
+  lassign [lsort -integer -index 0 $boxes] west east
+  set region [odb::dbRegion_create $block "lane${lane}_receive"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[lindex $west 1] + [um $macro_halo]}] [lindex $west 2] \
+    [expr {[lindex $east 0] - [um $macro_halo]}] [lindex $west 3]
+  set group [odb::dbGroup_create $region "lane${lane}_receive"]
+  set area 0.0
+  foreach inst [dict get $lane_cells $lane] {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set room [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+  puts [format "lane %d: %d cells of u_rx%d, %.0f um2 in a channel of %.0f um2" $lane \
+    [llength [dict get $lane_cells $lane]] $lane $area $room]
+}
+
 global_placement -density $place_density -random_seed $place_seed \
   {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 estimate_parasitics -placement

@@ -6,46 +6,6 @@ proc center {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# the clock port behind a clock pin, through clock gates, buffers and inverters
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set inputs [lmap pin [$inst getITerms] {
-      expr {[$pin isInputSignal] ? $pin : [continue]}
-    }]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[llength $inputs] == 1} {
-      set iterm [lindex $inputs 0]
-    } else {
-      error "clock of [[$iterm getInst] getName] passes through [$inst getName]"
-    }
-  }
-  error "clock of [[$iterm getInst] getName] is too deep"
-}
-
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
