@@ -8,6 +8,12 @@ set db [ord::get_db]
 
 # a buffer at every port but the clocks
 buffer_ports -inputs -outputs
+# Repair may otherwise take a port buffer out again and leave the port on bare logic.
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
