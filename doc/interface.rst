@@ -194,3 +194,18 @@ Transfers in the first cycle after a reset
    presented in the first cycle is taken at the second edge. A pull sampled
    at the first edge is answered with ``frm_valid`` low, since the buffer is
    not primed.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS each on a pitch of
+10.8 um, running north to south over each arm of the L. The top's M8
+straps are expected east to west on a pitch of 21.6 um for each rail, with
+VDD on y = 5.4 + 21.6 k um and VSS on y = 16.2 + 21.6 k um in the block's
+coordinates, and to meet the block's straps of their net with vias at every
+crossing. Sign-off IR analysis feeds the block at exactly those crossings
+(265 points on VDD, 257 on VSS), and the block's grid is designed for 2% of
+drop from them, so that the top's mesh keeps the rest of the 3% limit.
+
+The top's mesh must carry the block's current, given per region of the L by
+the current map in the hand-off views.

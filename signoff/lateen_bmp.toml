@@ -1,4 +1,4 @@
-include = "signoff/lateen_bmp.limits.toml"
+include = ["signoff/lateen_bmp.limits.toml", "signoff/lateen_bmp.sources.toml"]
 design = "design.json"
 patience = 3
 
