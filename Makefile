@@ -3,13 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 
-.PHONY: all test bench mutants early check-floorplan signoff cases clean
+.PHONY: all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map cases clean
 
 all: place
 
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/sim_scan.mk
+include tools/sim_reset.mk
 
 # regenerate the bench cases from the reference model
 cases:
@@ -22,13 +24,53 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
 early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
 
-test: bench mutants place pnr-gate equiv-placed early check-floorplan
+test: bench mutants coverage place pnr-gate equiv-placed early check-floorplan
 
+# own checks on the final layout
+vt-share: $(PNR_FINAL_DEF)
+	python3 flow/vt_share.py $(PNR_FINAL_DEF) --slvt-limit 28
+
+# feed points for IR analysis, at the top's M8 straps (Lateen-BMP interface, section Power)
+IR_SOURCES = signoff/lateen_bmp.sources.toml
+IR_SOURCE_ARGS = --pitch 21.6 --offset VDD=5.4 --offset VSS=16.2
+ir-sources: $(PNR_DIR)/5_grid.def
+	python3 flow/ir_sources.py --def $(PNR_DIR)/5_grid.def $(IR_SOURCE_ARGS) --out $(IR_SOURCES)
+
+# the committed feed points must match the grid just built
+ir-sources-check: $(PNR_DIR)/5_grid.def
+	python3 flow/ir_sources.py --def $(PNR_DIR)/5_grid.def $(IR_SOURCE_ARGS) --out $(BUILD)/ir_sources.toml
+	diff -q $(IR_SOURCES) $(BUILD)/ir_sources.toml
+
+# supply current per 27 um tile for the top, from sign-off's power per instance
+current-map: $(PNR_FINAL_DEF)
+	python3 flow/current_map.py --def $(PNR_FINAL_DEF) --power $(BUILD)/signoff/full/power/instances.tsv \
+	  --volts 0.7 --tile 27 --lef $(PNR_PLATFORM)/lef/fakeram_256x128.lef --lef $(PNR_PLATFORM)/lef/fakeram7_64x256.lef \
+	  --macro-mw fakeram_256x128=8.0 --macro-mw fakeram7_64x256=6.0 > $(FINAL_DIR)/lateen_bmp.current.txt
+	@head -n 1 $(FINAL_DIR)/lateen_bmp.current.txt
+
+# A failing own check that signoff/pending lists by its name is reported and does not stop the run.
+OWN_CHECKS = ir-sources-check check-floorplan clock-report gray-report vt-share sim-scan sim-reset sim-reset-netlist
+own-checks:
+	@mkdir -p $(BUILD)/signoff/own
+	@status=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/own/$$check.log 2>&1; then echo "$$check: pass"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then echo "$$check: FAIL, listed in signoff/pending"; \
+	  else echo "$$check: FAIL, see $(BUILD)/signoff/own/$$check.log"; status=1; fi; \
+	done; exit $$status
+
+# From a clean checkout: the layout to GDS and its views, sign-off, then the own checks.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) final views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; echo $$? > $(BUILD)/signoff/full.status
+	$(MAKE) current-map
+	$(MAKE) own-checks
+	@exit $$(cat $(BUILD)/signoff/full.status)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/sim
