@@ -25,10 +25,21 @@ foreach lane {0 1 2 3} {
     error "lane $lane has [llength $boxes] skew-buffer macros, not 2"
   }
   lassign [lsort -integer -index 0 $boxes] west east
+
+  # the part of the channel nearest the lane's pins, kept short so that the tree stays balanced
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^(serdes${lane}_|rx_clk${lane}\$|rx_rst${lane}_n\$)" [$bterm getName]]} {
+      lappend pin_ys [lindex [$bterm getFirstPinLocation] 2]
+    }
+  }
+  set pin_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+  set height [um $place_lane_height]
+  set low [expr {min(max($pin_y - $height / 2, [lindex $west 2]), [lindex $west 3] - $height)}]
   set region [odb::dbRegion_create $block "lane${lane}_receive"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[lindex $west 1] + [um $macro_halo]}] [lindex $west 2] \
-    [expr {[lindex $east 0] - [um $macro_halo]}] [lindex $west 3]
+  odb::dbBox_create $region [expr {[lindex $west 1] + [um $macro_halo]}] $low \
+    [expr {[lindex $east 0] - [um $macro_halo]}] [expr {$low + $height}]
   set group [odb::dbGroup_create $region "lane${lane}_receive"]
   set area 0.0
   foreach inst [dict get $lane_cells $lane] {

@@ -57,17 +57,18 @@ set scan_band 10.0
 set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
+set place_lane_height 40.0
 
 # clock tree
 set cts_buffer BUFx12_ASAP7_75t_SL
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
-set cts_max_skew 40
+set cts_max_skew 60
 set cts_max_slew 60
 set cts_macro_pin clk
 set cts_macro_lead 60
 set cts_macro_corner slow
-set cts_macro_reach 120.0
+set cts_macro_reach 250.0
 set cts_macro_delay 40.0
 set cts_macro_tries 8
 set cts_setup_margin 0
