@@ -12,6 +12,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/sim_scan.mk
 include tools/sim_reset.mk
+include tools/gray.mk
 
 # regenerate the bench cases from the reference model
 cases:
@@ -64,10 +65,15 @@ own-checks:
 	  else echo "$$check: FAIL, see $(BUILD)/signoff/own/$$check.log"; status=1; fi; \
 	done; exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 # From a clean checkout: the layout to GDS and its views, sign-off, then the own checks.
 signoff:
-	$(MAKE) final views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; echo $$? > $(BUILD)/signoff/full.status
+	$(MAKE) pnr-gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
+	  echo $$? > $(BUILD)/signoff/full.status
 	$(MAKE) current-map
 	$(MAKE) own-checks
 	@exit $$(cat $(BUILD)/signoff/full.status)
