@@ -7,6 +7,15 @@ SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 
 all: place
 
+# A committed file stands in the rules by the hash of its content, which is rewritten only when the
+# content changes, so a fresh checkout with new file dates redoes no stage.
+CONTENT_DIR = $(BUILD)/content
+inputs = $(filter $(BUILD)/%,$(1)) $(patsubst %,$(CONTENT_DIR)/%.sha256,$(filter-out $(BUILD)/%,$(1)))
+
+$(CONTENT_DIR)/%.sha256: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
