@@ -14,7 +14,7 @@ PNR_COMMON = flow/common.tcl flow/settings.tcl
 
 # stage, script, input
 define pnr_stage
-$(PNR_DIR)/$(1).odb: flow/$(2).tcl $(PNR_COMMON) $(3)
+$(PNR_DIR)/$(1).odb: $(call inputs,flow/$(2).tcl $(PNR_COMMON) $(3))
 	@mkdir -p $(PNR_DIR)
 	@start=$$$$(date +%s); \
 	$$(PNR_ENV) $$(LAYPNR) -log $(PNR_DIR)/$(1).log flow/$(2).tcl > /dev/null || \
@@ -32,7 +32,7 @@ $(eval $(call pnr_stage,7_place,place,$(PNR_DIR)/6_scan.odb flow/scan_stitch.tcl
 
 $(PNR_PLACED_DEF) $(PNR_PLACED_NETLIST): $(PNR_DIR)/7_place.odb
 
-$(PNR_DIR)/7_place.png: flow/picture.tcl $(PNR_DIR)/7_place.odb
+$(PNR_DIR)/7_place.png: $(call inputs,flow/picture.tcl $(PNR_DIR)/7_place.odb)
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(PNR_OPENROAD) flow/picture.tcl > $(PNR_DIR)/7_place_picture.log 2>&1
 
 .PHONY: place check-floorplan pnr pnr-gate pnr-floorplan pnr-macros pnr-pins pnr-taps pnr-grid pnr-scan pnr-place pnr-picture pnr-check pnr-clean
@@ -50,7 +50,7 @@ pnr-picture: $(PNR_DIR)/7_place.png
 
 # the placed design under the strict run mode: an SDC object that matches nothing stops it, and it ends
 # on legal placement, a whole grid, clocked registers and timed endpoints
-pnr-gate: $(PNR_DIR)/7_place.odb flow/gate.tcl
+pnr-gate: $(call inputs,$(PNR_DIR)/7_place.odb flow/gate.tcl)
 	$(PNR_ENV) $(LAYPNR) --no-guess -log $(PNR_DIR)/gate.log flow/gate.tcl > /dev/null || \
 	  { grep -E "ERROR|Check|run ends|unconnected" $(PNR_DIR)/gate.log | tail -n 20; exit 1; }
 	@grep "run ends" $(PNR_DIR)/gate.log
@@ -74,7 +74,7 @@ PNR_LATE_COMMON = $(PNR_COMMON) flow/corners.tcl
 
 # stage, script, inputs, threads, target; the time file also takes the peak memory from the log
 define pnr_late_stage
-$(5): flow/$(2).tcl $(PNR_LATE_COMMON) $(3) $(PNR_SDC)
+$(5): $(call inputs,flow/$(2).tcl $(PNR_LATE_COMMON) $(3) $(PNR_SDC))
 	@mkdir -p $(PNR_DIR) $(FINAL_DIR)
 	@start=$$$$(date +%s); \
 	$$(PNR_FINAL_ENV) laypnr -threads $(4) -no_init -no_splash -exit -log $(PNR_DIR)/$(1).log flow/$(2).tcl > /dev/null || \
@@ -98,14 +98,14 @@ PNR_GDS_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lef/$(macro).lef)
 PNR_GDS_CELLS = $(foreach tag,$(PNR_VT_TAGS),$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(PNR_FINAL_GDS): flow/gds.py $(PNR_FINAL_DEF)
+$(PNR_FINAL_GDS): $(call inputs,flow/gds.py $(PNR_FINAL_DEF))
 	python3 flow/gds.py --def $(PNR_FINAL_DEF) --tech $(PNR_PLATFORM)/KLayout/asap7.lyt --top lateen_bmp \
 	  $(foreach lef,$(PNR_GDS_LEFS),--lef $(lef)) $(foreach gds,$(PNR_GDS_CELLS),--gds $(gds)) \
 	  $(foreach macro,$(PNR_MACROS),--black-box $(macro)) --out $@ > $(PNR_DIR)/gds.log 2>&1 || \
 	  { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(PNR_DIR)/gds.log
 
-$(PNR_FINAL_PICTURE): flow/final_picture.tcl $(PNR_FINAL_DEF)
+$(PNR_FINAL_PICTURE): $(call inputs,flow/final_picture.tcl $(PNR_FINAL_DEF))
 	QT_QPA_PLATFORM=offscreen $(PNR_FINAL_ENV) $(PNR_OPENROAD) flow/final_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
 
 # limits and stage may be given on the command line, e.g. CLOCK_SKEW_LIMIT=20
@@ -135,14 +135,14 @@ PNR_VIEWS = $(FINAL_DIR)/lateen_bmp_slow.lib $(FINAL_DIR)/lateen_bmp_fast.lib \
 PNR_VIEW_RUN = $(PNR_FINAL_ENV) laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 $(FINAL_DIR)/lateen_bmp_slow.lib $(FINAL_DIR)/lateen_bmp_fast.lib: $(FINAL_DIR)/lateen_bmp_%.lib: \
-    flow/views.tcl constraints/lateen_bmp.views.sdc $(PNR_FINAL_SPEF)
+    $(call inputs,flow/views.tcl constraints/lateen_bmp.views.sdc $(PNR_FINAL_SPEF))
 	VIEW_CORNER=$* VIEW_SDC=constraints/lateen_bmp.views.sdc $(PNR_VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
 	  { tail -n 20 $(PNR_DIR)/views_$*.log; exit 1; }
 
 $(FINAL_DIR)/lateen_bmp.lef: $(FINAL_DIR)/lateen_bmp_slow.lib
 
 $(FINAL_DIR)/lateen_bmp_func.sdc $(FINAL_DIR)/lateen_bmp_shift.sdc: $(FINAL_DIR)/lateen_bmp_%.sdc: \
-    flow/views.tcl constraints/lateen_bmp.%.sdc $(PNR_FINAL_SPEF)
+    $(call inputs,flow/views.tcl $(PNR_FINAL_SPEF)) $(CONTENT_DIR)/constraints/lateen_bmp.%.sdc.sha256
 	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=constraints/lateen_bmp.$*.sdc $(PNR_VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
 	  { tail -n 20 $(PNR_DIR)/views_$*.log; exit 1; }
 

@@ -26,7 +26,7 @@ synth_run = mkdir -p $(1) && \
 
 synth: $(SYNTH_DIR)/lateen_bmp.v
 
-$(SYNTH_DIR)/lateen_bmp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/lateen_bmp.v: $(call inputs,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth.mk)
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synth_run,$(SYNTH_DIR),$(ELASTIC_DEPTH))
 	grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log
@@ -34,7 +34,7 @@ $(SYNTH_DIR)/lateen_bmp.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth
 # cell counts at two elastic depths
 CELLS_DEPTHS ?= 6 8
 
-$(SYNTH_DIR)/depth%/reports/cells.txt: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/depth%/reports/cells.txt: $(call inputs,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth.mk)
 	rm -rf $(SYNTH_DIR)/depth$*
 	$(call synth_run,$(SYNTH_DIR)/depth$*,$*)
 
