@@ -26,7 +26,8 @@ foreach lane {0 1 2 3} {
   }
   lassign [lsort -integer -index 0 $boxes] west east
 
-  # the part of the channel nearest the lane's pins, kept short so that the tree stays balanced
+  # the part of the channel nearest the lane's pins, kept short so that the tree stays balanced,
+  # but long enough for the unit at the given fill (deeper elastic buffers need more)
   set pin_ys {}
   foreach bterm [$block getBTerms] {
     if {[regexp "^(serdes${lane}_|rx_clk${lane}\$|rx_rst${lane}_n\$)" [$bterm getName]]} {
@@ -34,18 +35,22 @@ foreach lane {0 1 2 3} {
     }
   }
   set pin_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
-  set height [um $place_lane_height]
+  set area 0.0
+  foreach inst [dict get $lane_cells $lane] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set width [microns [expr {[lindex $east 0] - [lindex $west 1] - 2 * [um $macro_halo]}]]
+  set height [um [expr {max($place_lane_height, $area / ($width * $place_lane_fill))}]]
+  set height [expr {min($height, [lindex $west 3] - [lindex $west 2])}]
   set low [expr {min(max($pin_y - $height / 2, [lindex $west 2]), [lindex $west 3] - $height)}]
   set region [odb::dbRegion_create $block "lane${lane}_receive"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {[lindex $west 1] + [um $macro_halo]}] $low \
     [expr {[lindex $east 0] - [um $macro_halo]}] [expr {$low + $height}]
   set group [odb::dbGroup_create $region "lane${lane}_receive"]
-  set area 0.0
   foreach inst [dict get $lane_cells $lane] {
     $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set box [lindex [$region getBoundaries] 0]
   set room [expr {[microns [$box getDX]] * [microns [$box getDY]]}]

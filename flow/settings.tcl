@@ -58,6 +58,7 @@ set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
 set place_lane_height 40.0
+set place_lane_fill 0.6
 
 # clock tree
 set cts_buffer BUFx12_ASAP7_75t_SL
