@@ -29,14 +29,17 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [list $pdn_v6_cut_pitch $pdn_v6_cut_pitch]
 
-# pdngen fills the core's bounding box, so the margin along the notch is closed while it runs
+# pdngen fills the core's bounding box, so the notch is closed while it runs
+# The closure starts half a margin outside the core, so that the straps still cross the last rail of
+# each arm. Ending on the core's edge, they missed the lower arm's top VSS rail, which then hung on
+# 100 um of M1 and M2 and dropped 54% at the east end.
 set fp [outline]
 set block [ord::get_db_block]
 set margin_strips {}
 foreach layer {M5 M6 M7} {
   lappend margin_strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [um [expr {[dict get $fp notch_x] - [dict get $fp margin]}]] \
-    [um [expr {[dict get $fp notch_y] - [dict get $fp margin]}]] \
+    [um [expr {[dict get $fp notch_x] - [dict get $fp margin] / 2.0}]] \
+    [um [expr {[dict get $fp notch_y] - [dict get $fp margin] / 2.0}]] \
     [um [dict get $fp width]] [um [dict get $fp height]]]
 }
 pdngen
