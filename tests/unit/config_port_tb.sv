@@ -38,7 +38,9 @@ module config_port_tb;
   logic [32:0] held_word;
   bit held = 1'b0;
   bit expect_busy = 1'b0;
+  bit gave_up = 1'b0;
   int seed;
+  int unsigned receiver_state;
 
   always #470 clk = ~clk;
 
@@ -73,8 +75,21 @@ module config_port_tb;
       $display("ERROR %0t ps: %s", $time, message);
   endtask
 
+  task automatic give_up(string message);
+    fail(message);
+    gave_up = 1'b1;
+  endtask
+
   // The testbench drives and samples on the falling edge, so a word counts as
   // moved when valid and ready are both 1 there.
+
+  // The receiver draws its ready from its own generator, seeded from +seed,
+  // because a simulator gives this process a random stream that the seeding
+  // of the initial block does not reach.
+  function automatic int receiver_percent();
+    receiver_state = receiver_state * 32'd1664525 + 32'd1013904223;
+    return int'(receiver_state >> 8) % 100;
+  endfunction
 
   // reply side: back-pressure, zero outputs when idle, stable words
   always @(negedge clk) begin
@@ -82,7 +97,7 @@ module config_port_tb;
       fail("reply outputs not 0 while cfg_out_valid is 0");
     if (held && (!cfg_out_valid || {cfg_out_last, cfg_out_data} != held_word))
       fail("reply word changed while held by cfg_out_ready");
-    cfg_out_ready = ($urandom_range(99) < ready_percent);
+    cfg_out_ready = (receiver_percent() < ready_percent);
     held = cfg_out_valid && !cfg_out_ready;
     held_word = {cfg_out_last, cfg_out_data};
     if (expect_busy && cfg_in_ready)
@@ -95,6 +110,13 @@ module config_port_tb;
     end
     if (force_realign)
       force_pulses++;
+
+    // stop at a lost reply, whose late words would be counted to the next
+    // request, and at a hang; the whole run takes about 4 us
+    if (!gave_up && $time > 64'd50_000_000)
+      give_up("the run did not finish within 50 us");
+    if (gave_up)
+      $fatal(1, "config_port_tb FAILED with %0d errors", errors);
   end
 
   task automatic send(logic [31:0] words[$]);
@@ -123,16 +145,19 @@ module config_port_tb;
     cfg_in_data = '0;
   endtask
 
+  // A receiver that is ready 5% of the time needs 40 cycles on average for a
+  // two-word reply and several hundred in a long run of low draws, so the
+  // limit only catches a reply that never comes.
   task automatic transact(logic [31:0] words[$], output logic [32:0] reply[$]);
     int guard;
     send(words);
     guard = 0;
-    while (waiting_reply && guard < 200) begin
+    while (waiting_reply && guard < 25000 / ready_percent) begin
       @(negedge clk);
       guard++;
     end
     if (waiting_reply)
-      fail("no reply");
+      give_up($sformatf("no reply %0d cycles after the request", guard));
     reply = reply_words;
     reply_words.delete();
     replies++;
@@ -356,6 +381,7 @@ module config_port_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    receiver_state = 32'(seed);
 
     // ready stays low in reset and rises at the first edge after it
     repeat (3) @(negedge clk);
