@@ -4,7 +4,7 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
-set stage [setting CLOCK_STAGE 10_droute]
+set stage [setting CLOCK_STAGE 10_eco]
 set spef [setting CLOCK_SPEF ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $clock_insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $clock_skew_limit]

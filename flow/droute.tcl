@@ -27,9 +27,4 @@ filler_placement $droute_fill_cells
 global_connect
 check_placement
 
-# database and views before any extraction, which drops the router's patches
 save_stage 10_droute
-set final $::env(FINAL_DIR)
-file mkdir $final
-write_def $final/$design.def
-write_verilog -remove_cells [concat $tap_master $droute_fill_cells] $final/$design.v

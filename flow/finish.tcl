@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 10_droute
+load_corners 10_eco
 set final $::env(FINAL_DIR)
 source $platform/setRC.tcl
 foreach {layer resistance} $final_layer_rc {

@@ -6,7 +6,7 @@ proc setting {name default} {
 
 set spread_limit [setting GRAY_SPREAD_LIMIT 150]
 set delay_limit [setting GRAY_DELAY_LIMIT 800]
-set stage [setting GRAY_STAGE 10_droute]
+set stage [setting GRAY_STAGE 10_eco]
 set spef [setting GRAY_SPEF ""]
 # a limit that is no number would compare as text
 foreach limit [list $spread_limit $delay_limit] {

@@ -85,6 +85,9 @@ set groute_hold_margin 15
 set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set droute_seed 1
 
+# ECO on the routed database
+set eco_hold_margin 5
+
 # final views
 # M8 and M9 carry only the top's grid, but the platform gives them no resistance
 set final_layer_rc {M8 8.4e-3 M9 8.9e-3}

@@ -14,7 +14,7 @@ foreach vt $lib_vts {
 }
 read_liberty $platform/lib/NLDM/$macro_skew_master.lib
 read_liberty $platform/lib/NLDM/$macro_bbuf_master.lib
-read_db $results/10_droute.odb
+read_db $results/10_eco.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
