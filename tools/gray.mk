@@ -1,8 +1,8 @@
 # Gray pointer report; limits, stage and folder may be given on the command line, e.g. GRAY_SPREAD_LIMIT=120.
 # Without GRAY_SPEF the parasitics are estimated from the placement.
 GRAY_DIR ?= $(PNR_DIR)
-GRAY_STAGE ?= 10_droute
-GRAY_SPEF ?= $(if $(filter 10_droute,$(GRAY_STAGE)),$(PNR_FINAL_SPEF))
+GRAY_STAGE ?= 10_eco
+GRAY_SPEF ?= $(if $(filter 10_eco,$(GRAY_STAGE)),$(PNR_FINAL_SPEF))
 GRAY_SPREAD_LIMIT ?=
 GRAY_DELAY_LIMIT ?=
 

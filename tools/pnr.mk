@@ -86,9 +86,10 @@ endef
 $(eval $(call pnr_late_stage,8_cts,cts,$(PNR_DIR)/7_place.odb,$(PNR_THREADS),$(PNR_DIR)/8_cts.odb))
 $(eval $(call pnr_late_stage,9_groute,groute,$(PNR_DIR)/8_cts.odb,$(PNR_THREADS),$(PNR_DIR)/9_groute.odb))
 $(eval $(call pnr_late_stage,10_droute,droute,$(PNR_DIR)/9_groute.odb,$(PNR_ROUTE_THREADS),$(PNR_DIR)/10_droute.odb))
-$(eval $(call pnr_late_stage,11_finish,finish,$(PNR_DIR)/10_droute.odb,$(PNR_THREADS),$(PNR_FINAL_SPEF)))
+$(eval $(call pnr_late_stage,10_eco,eco,$(PNR_DIR)/10_droute.odb,$(PNR_ROUTE_THREADS),$(PNR_DIR)/10_eco.odb))
+$(eval $(call pnr_late_stage,11_finish,finish,$(PNR_DIR)/10_eco.odb,$(PNR_THREADS),$(PNR_FINAL_SPEF)))
 
-$(PNR_FINAL_DEF) $(PNR_FINAL_NETLIST): $(PNR_DIR)/10_droute.odb
+$(PNR_FINAL_DEF) $(PNR_FINAL_NETLIST): $(PNR_DIR)/10_eco.odb
 
 # The technology lists its LEFs relative to the DEF's folder, so the script is given them in full.
 PNR_VT_TAGS ?= L R SL
@@ -109,15 +110,16 @@ $(PNR_FINAL_PICTURE): $(call inputs,flow/final_picture.tcl $(PNR_FINAL_DEF))
 	QT_QPA_PLATFORM=offscreen $(PNR_FINAL_ENV) $(PNR_OPENROAD) flow/final_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
 
 # limits and stage may be given on the command line, e.g. CLOCK_SKEW_LIMIT=20
-CLOCK_STAGE ?= 10_droute
-CLOCK_SPEF ?= $(if $(filter 10_droute,$(CLOCK_STAGE)),$(PNR_FINAL_SPEF))
+CLOCK_STAGE ?= 10_eco
+CLOCK_SPEF ?= $(if $(filter 10_eco,$(CLOCK_STAGE)),$(PNR_FINAL_SPEF))
 CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
 
-.PHONY: pnr-cts pnr-groute pnr-route pnr-finish pnr-gds clock-report final
+.PHONY: pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr-gds clock-report final
 pnr-cts: $(PNR_DIR)/8_cts.odb
 pnr-groute: $(PNR_DIR)/9_groute.odb
 pnr-route: $(PNR_DIR)/10_droute.odb
+pnr-eco: $(PNR_DIR)/10_eco.odb
 pnr-finish: $(PNR_FINAL_SPEF)
 pnr-gds: $(PNR_FINAL_GDS) $(PNR_FINAL_PICTURE)
 
