@@ -2,10 +2,14 @@ include = ["signoff/lateen_bmp.limits.toml", "signoff/lateen_bmp.sources.toml"]
 design = "design.json"
 patience = 3
 
+# -D final=FOLDER judges another build of the layout
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/lateen_bmp.v"
-def = "build/final/lateen_bmp.def"
-gds = "build/final/lateen_bmp.gds"
+def = "$final/lateen_bmp.def"
+gds = "$final/lateen_bmp.gds"
 
 [[mode]]
 name = "func"
