@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 
-.PHONY: all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map cases clean
+.PHONY: pictures all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map cases clean
 
 all: place
 
@@ -89,3 +89,8 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/sim
+
+# the layout pictures in runs/, scaled down from the flow's own
+pictures: $(PNR_FINAL_PICTURE) $(PNR_DIR)/7_place.png
+	convert $(PNR_FINAL_PICTURE) -resize 640x640 -colors 64 runs/lateen_bmp_routed.png
+	convert $(PNR_DIR)/7_place.png -resize 640x640 -colors 64 runs/lateen_bmp_placed.png
