@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 failing case worked through the plan. A second reading of the plan added the
-cases S1 to S3. The test or run that covers each is named as it stands in the
+cases S1 to S3, and the four-state reset simulation found S4. The test or run that covers each is named as it stands in the
 testbench (``+test=`` runs of the sign-off bench, and make targets of the
 project).
 
@@ -81,20 +81,29 @@ project).
      - Case analysis in the flow hides shift paths behind clock gates from
        hold repair.
      - serious
-     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free.
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free of
+       case analysis, so the clock gates pass the clock and shift paths get
+       hold repair. Paths that start at the two ports are not timed in the
+       flow, because sign-off holds both constant in every mode.
      - Sign-off hold in ``shift`` at the fast corner
    * - R10
      - The block's IR drop adds to the top's.
      - serious
-     - The grid is designed for 2% from the M7 feed points.
-     - Sign-off IR with sources at the top's M8 pitch
+     - The grid is designed for 2% from the M7 feed points. The top's M8
+       pitch (21.6 um a rail) and the current map are in the integration
+       notes.
+     - Sign-off IR with sources where the top's M8 straps cross the block's
+       M7 straps (``make ir-sources``)
    * - R11
      - One chain per lane clock exceeds 900 flops.
      - minor
      - Two chains per lane clock. The first synthesis held 19,000 core
        flops, more than twelve chains of 900 can take, so the core has 24
        chains and the block 32.
-     - The floorplan and scan check on the placed design
+     - The floorplan and scan check on the placed design, and ``make
+       sim-scan`` through all 32 chains of the final netlist at the chosen
+       depth of 6. No layout was built at depth 16, so the shift simulation
+       at 16 has not been run.
    * - R12
      - The sizing step of two entries is larger than planned.
      - minor
@@ -124,3 +133,14 @@ project).
      - A minimum depth of 6 is derived in the specification, and the depth
        is chosen for size only among 6 to 16.
      - The depth derivation in the specification; ``make sim-depth``
+   * - S4
+     - After power-up with a lane held in reset, the lane's flush
+       acknowledge is undefined, and the core's flush handshake acted on it
+       16 cycles after the core's release. On the netlist the phase word and
+       ``dec_cw_valid`` stayed unknown when the lanes were released 11 or
+       more cycles after the core.
+     - minor
+     - The core's flush request also waits for the lane's reset status to
+       clear.
+     - ``make sim-reset-netlist``, the run with the lanes released 40 core
+       cycles after the core
