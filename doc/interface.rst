@@ -19,36 +19,36 @@ Ports
 Every port is registered next to its pin. Budgets count from the mean clock
 arrival at the port registers.
 
-==================================  ===  =====  ==========  ============================================
-port                                dir  width  clock       function
-==================================  ===  =====  ==========  ============================================
-``rx_clkK`` (K = 0 to 3)            in   1                  lane K recovered clock
-``rx_rstK_n``                       in   1      async       lane K reset, active low
-``serdesK_data``                    in   100    rx_clkK     lane K word, earliest bit in bit 0
-``serdesK_valid``                   in   1      rx_clkK     lane K word present
-``core_clk``                        in   1                  core clock
-``core_rst_n``                      in   1      async       core reset, active low
-``dec_cw_data``                     out  400    core_clk    40 codeword symbols, symbol 0 in bits 9:0
-``dec_cw_valid``                    out  1      core_clk    ``dec_cw_data`` holds a word
-``dec_cw_start``                    out  1      core_clk    the word holds the first symbol of a pair
-``dec_cw_offset``                   out  3      core_clk    that symbol's index in the word, divided by 8
-``dec_blk_data``                    in   514    core_clk    block 0 in bits 256:0, block 1 in 513:257
-``dec_blk_valid``                   in   2      core_clk    bit 0: block 0 present; bit 1: block 1 present
-``frm_pull``                        in   1      core_clk    framer requests one payload word
-``frm_data``                        out  512    core_clk    payload word, earliest bit in bit 0
-``frm_valid``                       out  1      core_clk    ``frm_data`` answers a pull with data
-``dpll_phase``                      out  16     core_clk    signed phase word
-``cfg_in_data``                     in   32     core_clk    request word
-``cfg_in_valid``, ``cfg_in_last``   in   1      core_clk    request word present; last word of a packet
-``cfg_in_ready``                    out  1      core_clk    the block takes the request word
-``cfg_out_data``                    out  32     core_clk    reply word
-``cfg_out_valid``, ``cfg_out_last`` out  1      core_clk    reply word present; last word of a packet
-``cfg_out_ready``                   in   1      core_clk    the receiver takes the reply word
-``scan_en``                         in   1                  scan shift enable
-``scan_mode``                       in   1                  scan test mode, bypasses reset synchronizers
-``scan_in``                         in   32                 scan chain inputs
-``scan_out``                        out  32                 scan chain outputs
-==================================  ===  =====  ==========  ============================================
+===================================  ===  =====  ==========  ============================================
+port                                 dir  width  clock       function
+===================================  ===  =====  ==========  ============================================
+``rx_clkK`` (K = 0 to 3)             in   1                  lane K recovered clock
+``rx_rstK_n``                        in   1      async       lane K reset, active low
+``serdesK_data``                     in   100    rx_clkK     lane K word, earliest bit in bit 0
+``serdesK_valid``                    in   1      rx_clkK     lane K word present
+``core_clk``                         in   1                  core clock
+``core_rst_n``                       in   1      async       core reset, active low
+``dec_cw_data``                      out  400    core_clk    40 codeword symbols, symbol 0 in bits 9:0
+``dec_cw_valid``                     out  1      core_clk    ``dec_cw_data`` holds a word
+``dec_cw_start``                     out  1      core_clk    the word holds the first symbol of a pair
+``dec_cw_offset``                    out  3      core_clk    that symbol's index in the word, divided by 8
+``dec_blk_data``                     in   514    core_clk    block 0 in bits 256:0, block 1 in 513:257
+``dec_blk_valid``                    in   2      core_clk    bit 0: block 0 present; bit 1: block 1 present
+``frm_pull``                         in   1      core_clk    framer requests one payload word
+``frm_data``                         out  512    core_clk    payload word, earliest bit in bit 0
+``frm_valid``                        out  1      core_clk    ``frm_data`` answers a pull with data
+``dpll_phase``                       out  16     core_clk    signed phase word
+``cfg_in_data``                      in   32     core_clk    request word
+``cfg_in_valid``, ``cfg_in_last``    in   1      core_clk    request word present; last word of a packet
+``cfg_in_ready``                     out  1      core_clk    the block takes the request word
+``cfg_out_data``                     out  32     core_clk    reply word
+``cfg_out_valid``, ``cfg_out_last``  out  1      core_clk    reply word present; last word of a packet
+``cfg_out_ready``                    in   1      core_clk    the receiver takes the reply word
+``scan_en``                          in   1                  scan shift enable
+``scan_mode``                        in   1                  scan test mode, bypasses reset synchronizers
+``scan_in``                          in   32                 scan chain inputs
+``scan_out``                         out  32                 scan chain outputs
+===================================  ===  =====  ==========  ============================================
 
 SerDes lanes
    A word is taken on each ``rx_clkK`` edge at which ``serdesK_valid`` is 1.
