@@ -3,17 +3,23 @@ Runs
 
 One row per run that decided something. Slack is the worst at the slow
 corner for setup and at the fast corner for hold, in the flow's own timing
-unless marked. Area is standard-cell area without fill and taps.
+unless marked. Area is that of the placed standard cells and taps, from
+``make check-floorplan``, or sign-off's cell area where marked (S).
 
-===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
-date         depth    stage reached  setup WNS     setup TNS    hold WNS    overflow  router DRC    record
-===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
-2026-12-20   8        placement      -69.0 ps      not kept     not judged  n/a       n/a           2026-12-20-placement-trial.rst
-2026-12-20   8        placement      -40.8 ps      -41 ps       not judged  n/a       n/a           2026-12-20-placement-trial.rst
-2026-12-20   8        routed         +25.0 ps (S)  0            +8.1 ps (S) 0         1,842 (N)     2026-12-20-first-route.rst
-2026-12-20   6        placement      -42.1 ps      -45.2 ps     -12.0 ps    n/a       n/a           2026-12-20-synthesis.rst
-2026-12-20   6        routed         +26.3 ps      0            +9.9 ps     0         1,842 (N)     this table
-===========  =======  =============  ============  ===========  ==========  ========  ============  ===================================
+==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
+date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflow  router DRC  area (um2)  record
+==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
+2026-12-20  8      placement      -69.0 ps       not kept   not judged   n/a       n/a         not kept    2026-12-20-placement-trial.rst
+2026-12-20  8      placement      -40.8 ps       -41 ps     not judged   n/a       n/a         not kept    2026-12-20-placement-trial.rst
+2026-12-20  8      routed         +25.0 ps (S)   0          +8.1 ps (S)  0         1,842 (N)   not kept    2026-12-20-first-route.rst
+2026-12-20  6      placement      -42.1 ps       -45.2 ps   -12.0 ps     n/a       n/a         not kept    2026-12-20-synthesis.rst
+2026-12-20  6      routed         +26.3 ps       0          +9.9 ps      0         1,842 (N)   not kept    this table
+2026-12-20  6      placement      -24.1 ps       -18.4 ps   +15.0 ps     n/a       n/a         14,241      2026-12-20-freeze.rst
+2026-12-20  6      routed         +86.9 ps       0          +6.1 ps      0         1,842 (N)   not kept    2026-12-20-freeze.rst
+2026-12-20  6      routed, ECO    +94.1 ps       0          +9.5 ps      0         1,842 (N)   not kept    2026-12-20-signoff-full.rst
+2026-12-21  6      placement      +3.1 ps        0          n/a          n/a       n/a         14,231      2026-12-20-signoff-full.rst
+2026-12-21  6      routed, ECO    +113.5 ps (S)  0          +5.3 ps (S)  0         1,842 (N)   15,804 (S)  2026-12-20-signoff-full.rst
+==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
 their hold figures come before any hold repair. (S) sign-off's figure. (N) every marker lies between a pin on a notch face
