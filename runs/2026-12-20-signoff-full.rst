@@ -116,8 +116,11 @@ rather than OPEN. The three failing checks stand in ``signoff/pending``:
   because it would change the signed-off layout) left no pin over the limit,
   worst 247 ps, with setup +35.4 ps and hold +7.5 ps in the flow.
 - drc: 78 M4 spacing and 46 M4 width markers, most within 30 nm of the M4
-  pin edges of the skew-buffer SRAMs. The router reports none, and stock
-  blocks have no SRAMs. Not yet traced.
+  pin edges of the skew-buffer SRAMs. The SRAM's LEF pins are 24 nm squares
+  on M4 at a 48 nm pitch, narrower than the deck's 44 nm width and closer
+  than its 40 nm spacing, and the markers sit where wires meet them. The
+  router reports none, and stock blocks have no SRAMs. The markers away
+  from the SRAMs are not yet traced, and no fix was tried.
 - clocks: 9 of 21,993 clock pins at up to 60.95 ps of slew at TT against
   60 ps; the tree is built to -max_slew 60 with nothing kept back for
   routing.
