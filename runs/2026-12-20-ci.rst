@@ -21,3 +21,27 @@ check-floorplan      6 s     34 of 34 items
 The whole run took 19 minutes. In that run the mutants step failed only
 because the pending list still held a row for mutants after the bench had
 come to pass them; the row was removed.
+
+Clean clone of the frozen design
+--------------------------------
+
+``.ci/run`` on a clean clone of commit aec2c95, with an empty ``HOME``,
+while other runs shared the machine:
+
+===================  ======  ======================================================
+step                 time    result
+===================  ======  ======================================================
+bench                216 s   design 14 of 14, bench 18 of 18
+mutants              414 s   28 of 30 and 19 of 20 caught
+coverage             220 s   lines and branches 100%
+synth                35 s    75,789 cells
+place                49 s    floorplan to stitched global placement
+pnr-gate             6 s     no unmatched SDC object and no unconstrained endpoint
+equiv-placed         26 s    placed scan netlist equivalent to the RTL
+early                491 s   early checks pass
+check-floorplan      6 s     34 of 34 items
+===================  ======  ======================================================
+
+9 passed, 0 failed, 24 minutes in all. An earlier clone of commit a3e26e9
+failed pnr-gate: the false path on ``scan_en`` left 22,067 endpoints
+unconstrained, which led to the 10 ns bound in the flow constraints.
