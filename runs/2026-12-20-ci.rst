@@ -13,7 +13,7 @@ synth                34 s    75,541 cells
 place                51 s    floorplan to stitched global placement
 pnr-gate             4 s     no unmatched SDC object; placement, grid, clocks and
                              timed endpoints pass
-equiv-placed       25 s    placed scan netlist equivalent to the RTL
+equiv-placed         25 s    placed scan netlist equivalent to the RTL
 early                483 s   placement, exceptions, constrained and sdc pass
 check-floorplan      6 s     34 of 34 items
 ===================  ======  ======================================================
