@@ -10,19 +10,19 @@ of lane K. Packed arrays hold element 0 in the lowest bits.
 Wrappers
 --------
 
-===============  ==================================================================
-module           ports
-===============  ==================================================================
-``sync_cell``    ``clk``, ``d``, ``q``: two flops, no reset
-``reset_sync``   ``clk``, ``rst_n_in`` (pin), ``scan_mode``, ``rst_n_out``:
-                 asserts at once, releases after two edges; in scan mode
-                 ``rst_n_out`` follows ``rst_n_in``
-``clock_gate``   ``clk``, ``enable``, ``scan_en``, ``gclk``: one ``ICGx1_ASAP7_75t_R``
-``sram_256x128`` ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``:
-                 one ``fakeram_256x128``; ``rdata`` is valid in the cycle after a read
-``sram_64x256``  ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``:
-                 one ``fakeram7_64x256``; ``rdata`` is valid in the cycle after a read
-===============  ==================================================================
+================  ==================================================================
+module            ports
+================  ==================================================================
+``sync_cell``     ``clk``, ``d``, ``q``: two flops, no reset
+``reset_sync``    ``clk``, ``rst_n_in`` (pin), ``scan_mode``, ``rst_n_out``:
+                  asserts at once, releases after two edges; in scan mode
+                  ``rst_n_out`` follows ``rst_n_in``
+``clock_gate``    ``clk``, ``enable``, ``scan_en``, ``gclk``: one ``ICGx1_ASAP7_75t_R``
+``sram_256x128``  ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``:
+                  one ``fakeram_256x128``; ``rdata`` is valid in the cycle after a read
+``sram_64x256``   ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``:
+                  one ``fakeram7_64x256``; ``rdata`` is valid in the cycle after a read
+================  ==================================================================
 
 lane_rx
 -------
