@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 
-.PHONY: pictures all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map cases clean
+.PHONY: pictures all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map pin-table pin-table-check current-table cases clean
 
 all: place
 
@@ -63,6 +63,20 @@ current-map: $(PNR_FINAL_DEF)
 	  --volts 0.7 --tile 27 --lef $(PNR_PLATFORM)/lef/fakeram_256x128.lef --lef $(PNR_PLATFORM)/lef/fakeram7_64x256.lef \
 	  --macro-mw fakeram_256x128=8.0 --macro-mw fakeram7_64x256=6.0 > $(FINAL_DIR)/lateen_bmp.current.txt
 	@head -n 1 $(FINAL_DIR)/lateen_bmp.current.txt
+
+# Generated parts of the integration notes. They name no prerequisite, so that they never start a
+# layout stage: build the layout first, then run them.
+PIN_TABLE = doc/pins.rst
+CURRENT_TABLE = doc/current.rst
+pin-table:
+	python3 flow/pin_table.py --def $(PNR_FINAL_DEF) --out $(PIN_TABLE)
+
+# the committed pin table must match the routed DEF
+pin-table-check:
+	python3 flow/pin_table.py --def $(PNR_FINAL_DEF) --out $(PIN_TABLE) --check
+
+current-table:
+	python3 flow/current_table.py --map $(FINAL_DIR)/lateen_bmp.current.txt --out $(CURRENT_TABLE)
 
 # A failing own check that signoff/pending lists by its name is reported and does not stop the run.
 OWN_CHECKS = ir-sources-check check-floorplan clock-report gray-report vt-share sim-scan sim-reset sim-reset-netlist
