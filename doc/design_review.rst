@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 failing case worked through the plan. A second reading of the plan added the
-cases S1 to S3, and the four-state reset simulation found S4. The test or run that covers each is named as it stands in the
-testbench (``+test=`` runs of the sign-off bench, and make targets of the
-project).
+cases S1 to S3, the four-state reset simulation found S4, and a count of the
+occupancy warnings in the bench runs found S5. The test or run that covers
+each is named as it stands in the testbench (``+test=`` runs of the sign-off
+bench, and make targets of the project).
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,15 @@ project).
        clear.
      - ``make sim-reset-netlist``, the run with the lanes released 40 core
        cycles after the core
+   * - S5
+     - The occupancy warning fired in normal running at depth 8 and below. The
+       write side compared its pointer with the synchronized read pointer,
+       so the delay of both pointer crossings counted as occupancy. In
+       steady running every write saw two entries more in use than were
+       unread.
+     - minor
+     - The warning is taken on the core side from the visible fill, at
+       ``ELASTIC_DEPTH`` - 4 words, where the depth derivation's margin for
+       lane wander is gone. The read pointer and the warning no longer cross
+       into or out of the lane clock.
+     - ``make sim-occupancy``

@@ -76,8 +76,8 @@ Clocking and resets
 ==============================  ==========  ==========  =========================================
 clock                           func        shift       clocks
 ==============================  ==========  ==========  =========================================
-``rx_clk0`` .. ``rx_clk3``      941 ps      10 ns       one lane's input register, elastic buffer
-                                                        write side and read-pointer synchronizer
+``rx_clk0`` .. ``rx_clk3``      941 ps      10 ns       one lane's input register and elastic
+                                                        buffer write side
 ``core_clk``                    941 ps      10 ns       everything else, the twelve SRAMs too
 ==============================  ==========  ==========  =========================================
 
@@ -133,8 +133,9 @@ lane_rx (four)
    pointer. The elastic buffer has ``ELASTIC_DEPTH`` entries (even, 4 to 16).
    The write and read pointers count modulo 2 x ``ELASTIC_DEPTH`` in a cyclic
    Gray code (the reflected code of the next power of two, entered at an
-   offset of half the difference). Each pointer is launched from a register
-   with no logic after it and crosses through one ``sync_cell`` per bit.
+   offset of half the difference). The write pointer is launched from a
+   register with no logic after it and crosses into the core through one
+   ``sync_cell`` per bit. The read pointer stays in the core.
 
    The core side reads as soon as a word is visible through the synchronized
    write pointer, at most one word a cycle, and registers it with its own
@@ -144,12 +145,30 @@ lane_rx (four)
    follow an overwrite, so it is reported as an overflow and drops the
    alignment.
 
-   The write side also compares its pointer with the synchronized read
-   pointer. A write made while that occupancy has reached ``ELASTIC_DEPTH``
-   raises a warning, which crosses to the core as a toggle through a
-   ``sync_cell``. The occupancy seen there is late by the synchronizer, so the
-   warning is conservative: it says the write side could not prove the entry
-   was read.
+   The occupancy warning tells software that a lane has run far enough
+   ahead of the core's reads to put a word at risk. It is raised on the core
+   side in every cycle in which the lane is read, outside an overflow, with a
+   visible fill of ``ELASTIC_DEPTH`` - 4 words or more (2 at depth 6), and it
+   is registered like the fill. A word that becomes visible behind a fill of
+   *f* words is read *f* cycles later, so it leaves its entry at most
+   3.85 + *f* lane cycles after it was written (see Elastic depth), and the
+   entry is written again ``ELASTIC_DEPTH`` cycles after that. From a fill of
+   ``ELASTIC_DEPTH`` - 4 the half cycle kept for lane wander is gone, and
+   from ``ELASTIC_DEPTH`` - 3 the word can be lost at the longest read delay.
+   The warning is high in the cycle of every overflow pulse. It is not raised
+   before the lane's first read after a reset or flush, because the words
+   written until then are dropped by design.
+
+   In normal running the fill is 0 or 1, so the warning stays low at depth 6.
+   The core reads each word in the cycle in which it becomes visible, and a
+   synchronizer that takes a pointer bit one edge late only delays that word,
+   which leaves one word of fill for a cycle but never adds up. A lane off the
+   core's rate gains a whole word only every 50,000 cycles at 20 ppm, and the
+   DPLL acts on the first whole word that the phase word shows. The warning
+   rises when a lane gains a second word on the reads: with no DPLL, lanes
+   20 ppm fast do so within 100,000 cycles, 50 ppm fast within 40,000 and 2%
+   fast within 100, before the first overflow. At depth 4 the threshold is 0,
+   and the warning is high in every cycle with a read.
 
 lane_align (four)
    The bit aligner takes the 100 bits that start at the current bit offset

@@ -45,7 +45,7 @@ port                dir  width  domain    function
 ``lane_ready``      out  1      core      flush done and lane status clear for two cycles
 ``fill``            out  5      core      visible fill after this cycle's read
 ``overflow``        out  1      core      pulse: visible fill above ``DEPTH``
-``warn``            out  1      core      pulse: write-side occupancy warning
+``warn``            out  1      core      visible fill at ``DEPTH`` - 4 or more on a read
 ==================  ===  =====  ========  ================================================
 
 lane_align
@@ -210,7 +210,7 @@ port                     dir  width  function
 ``underflow``            in   1      pulse
 ``realign``              in   1      pulse
 ``elastic_overflow``     in   4      pulses
-``elastic_warn``         in   4      pulses
+``elastic_warn``         in   4      one a lane, high in each cycle of a warning
 ``am_spacing``           out  13
 ``setpoint``             out  17
 ``force_realign``        out  1      pulse
