@@ -55,8 +55,8 @@ the same whole run. The clock report's trees:
 
 Its figures equal those of the own checks after the whole sign-off run
 (``core_clk`` 289.6 ps and 53.5 ps, lanes 185.3 ps and 28.9 ps at SS). The
-SRAMs' clocks lead the registers that feed them by 47.3 to 71.6 ps at SS.
-The typical mean arrivals in the notes are sign-off's figures of the whole
+SRAMs' clocks are ahead of the registers that feed them by 47.3 to 71.6 ps
+at SS. The typical mean arrivals in the notes are sign-off's figures of the whole
 run, and the Liberty figures were read from layout C's slow and fast
 models in its final folder, at the first entry of each table (sharp edges,
 least load), worst over each port group.
