@@ -22,6 +22,7 @@ include tools/sim.mk
 include tools/sim_scan.mk
 include tools/sim_reset.mk
 include tools/gray.mk
+include tools/toptrial.mk
 
 # regenerate the bench cases from the reference model
 cases:
