@@ -7,6 +7,7 @@ SIM_SOURCES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(SIM_C
 SIM_BENCH_RUNS = $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
 SIM_DEPTHS = 4 6 8 16
 SIM_PHASES = 0.1 0.5 0.9
+SIM_RANDOM_SYNC_SOURCES = $(filter-out rtl/sync_cell.v,$(SIM_SOURCES)) tb/sync_cell_random.sv
 POPPY = poppy sim -I tb
 
 # a run passes when it prints BENCH PASS and no BENCH FAIL
@@ -14,7 +15,7 @@ sim_run = run() { log=$$1; shift; $(POPPY) "$$@" +period_ns=$(SIM_PERIOD) > $$lo
   if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "  pass"; \
   else grep -m 2 -i "error\|fail" $$log; echo "  fail, see $$log"; return 1; fi; }
 
-.PHONY: sim sim-depth sim-long sim-unit
+.PHONY: sim sim-depth sim-long sim-unit sim-occupancy
 
 sim:
 	@mkdir -p $(SIM_DIR)/bench
@@ -47,6 +48,20 @@ sim-long:
 	  echo "$$name"; \
 	  run $(SIM_DIR)/long/$$name.log $(SIM_SOURCES) tb/lateen_bmp_tb.sv --top lateen_bmp_tb +test=$$name +watchdog_us=2000 || status=1; \
 	done; exit $$status
+
+# depth 6 with synchronizers that capture late at random, one seed a run
+sim-occupancy:
+	@mkdir -p $(SIM_DIR)/occupancy
+	@$(sim_run); status=0; seed=1; \
+	top="$(SIM_RANDOM_SYNC_SOURCES) tb/lateen_bmp_depth_tb.sv --top lateen_bmp_depth_tb -G DEPTH=6"; \
+	for phase in $(SIM_PHASES); do for ppm in -20 20; do \
+	  echo "depth 6, lane phase $$phase, lanes $$ppm ppm"; \
+	  run $(SIM_DIR)/occupancy/normal_$${phase}_$$ppm.log $$top --seed $$seed +test=occupancy +lane_phase=$$phase +lane_ppm=$$ppm || status=1; \
+	  seed=$$((seed + 1)); \
+	done; done; \
+	echo "depth 6, each lane 0.5% fast into overflow"; \
+	run $(SIM_DIR)/occupancy/overflow.log $$top --seed $$seed +test=occupancy_overflow || status=1; \
+	exit $$status
 
 # unit tests end with $fatal on a failure
 sim-unit:
