@@ -164,10 +164,11 @@ lane_rx (four)
    synchronizer that takes a pointer bit one edge late only delays that word,
    which leaves one word of fill for a cycle but never adds up. A lane off the
    core's rate gains a whole word only every 50,000 cycles at 20 ppm, and the
-   DPLL acts on the first whole word that the phase word shows. The warning
-   rises when a lane gains a second word on the reads: with no DPLL, lanes
-   20 ppm fast do so within 100,000 cycles, 50 ppm fast within 40,000 and 2%
-   fast within 100, before the first overflow. At depth 4 the threshold is 0,
+   DPLL acts on the first whole word that the phase word shows. At depth 6
+   the warning rises when a lane gains a second word on the reads: with no
+   DPLL, lanes 20 ppm fast do so within 100,000 cycles, 50 ppm fast within
+   40,000 and 2% fast within 100, before the first overflow. Each step of
+   two in the depth allows two more words. At depth 4 the threshold is 0,
    and the warning is high in every cycle with a read.
 
 lane_align (four)
