@@ -14,11 +14,6 @@ foreach lane {0 1 2 3} {
   # write pointer: the synchronizer may take either value, so there is no hold relation
   set_false_path -hold -from [get_cells ${unit}write_gray*] -to [get_pins ${unit}write_sync*.u_sync.stage1_q*/D]
 
-  # read pointer into rx_clk: Gray code from a register with no logic after it
-  set_max_delay 800 -ignore_clock_latency -from [get_cells ${unit}read_gray*] -to [get_pins ${unit}read_sync*.u_sync.stage1_q*/D]
-  # read pointer: no hold relation across the synchronizer
-  set_false_path -hold -from [get_cells ${unit}read_gray*] -to [get_pins ${unit}read_sync*.u_sync.stage1_q*/D]
-
   # buffer words are read only once the synchronized write pointer shows them, so they share the pointer's bound
   set_max_delay 800 -ignore_clock_latency -from [get_cells ${unit}slot*.word*] -to [get_pins ${unit}word_data_reg*/D]
   # buffer words: an entry is not written again before it is read, so there is no hold relation
@@ -38,9 +33,4 @@ foreach lane {0 1 2 3} {
   set_max_delay 800 -ignore_clock_latency -from [get_cells ${unit}flush_ack*] -to [get_pins ${unit}u_flush_ack_sync.stage1_q*/D]
   # flush acknowledge: a handshake level into a synchronizer
   set_false_path -hold -from [get_cells ${unit}flush_ack*] -to [get_pins ${unit}u_flush_ack_sync.stage1_q*/D]
-
-  # occupancy warning into core_clk as a toggle through a sync_cell
-  set_max_delay 800 -ignore_clock_latency -from [get_cells ${unit}warn_toggle*] -to [get_pins ${unit}u_warn_sync.stage1_q*/D]
-  # occupancy warning: a toggle into a synchronizer
-  set_false_path -hold -from [get_cells ${unit}warn_toggle*] -to [get_pins ${unit}u_warn_sync.stage1_q*/D]
 }

@@ -98,7 +98,7 @@ proc launch_delay {register pin corner} {
 # per bit for the log; a bus that cannot be measured keeps its reason
 set lines {}
 foreach lane {0 1 2 3} {
-  foreach {pointer launch capture} [list write rx_clk$lane core_clk read core_clk rx_clk$lane] {
+  foreach {pointer launch capture} [list write rx_clk$lane core_clk] {
     set bus u_rx$lane.${pointer}_gray
     set problem ""
     if {[catch {bus_bits u_rx$lane $pointer $bits} pairs]} {

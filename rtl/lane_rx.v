@@ -24,7 +24,9 @@ module lane_rx #(
   localparam LIMIT = OFFSET + SPAN - 1;
   localparam [WIDTH-1:0] FIRST = OFFSET[WIDTH-1:0];
   localparam [WIDTH-1:0] LAST = LIMIT[WIDTH-1:0];
+  localparam RISK = DEPTH - 3;
   localparam [WIDTH-1:0] ENTRIES = DEPTH[WIDTH-1:0];
+  localparam [WIDTH-1:0] CROWDED = RISK[WIDTH-1:0];
   localparam [WIDTH:0] WRAP = SPAN[WIDTH:0];
 
   localparam SETTLE = 2'd0;
@@ -97,16 +99,10 @@ module lane_rx #(
   reg  [DEPTH-1:0] write_select;
   wire [DEPTH-1:0] entry_clk;
   wire [DEPTH*100-1:0] entry_data;
-  wire [WIDTH-1:0] rx_read_gray;
-  wire [WIDTH-1:0] rx_read_code;
-  reg  [3:0]       warn_hold;
-  wire             warn_event;
-  reg              warn_toggle;
 
   wire [WIDTH-1:0] core_write_gray;
   wire             core_lane_status;
   wire             core_flush_ack;
-  wire             core_warn_toggle;
   reg  [1:0]       flush_state;
   reg  [3:0]       settle_count;
   reg              flush_req;
@@ -129,8 +125,7 @@ module lane_rx #(
   reg              word_valid_reg;
   reg              lane_ready_reg;
   reg  [4:0]       fill_reg;
-  reg              warn_seen;
-  reg              warn_pulse;
+  reg              warn_reg;
   integer          index;
 
   // lane reset
@@ -225,41 +220,8 @@ module lane_rx #(
     end
   endgenerate
 
-  // read pointer into rx
-  genvar position;
-  generate
-    for (position = 0; position < WIDTH; position = position + 1) begin : read_sync
-      sync_cell u_sync (
-        .clk (rx_clk),
-        .d   (read_gray[position]),
-        .q   (rx_read_gray[position])
-      );
-    end
-  endgenerate
-
-  assign rx_read_code = from_gray(rx_read_gray);
-
-  // occupancy warning
-  // After a lane reset the synchronized read pointer is stale until the core
-  // has cleared its own and that has crossed back, about nine edges, so
-  // warnings wait fifteen.
-  always @(posedge rx_clk) begin
-    if (!rx_reset_n)
-      warn_hold <= 4'd0;
-    else if (warn_hold != 4'd15)
-      warn_hold <= warn_hold + 4'd1;
-  end
-
-  assign warn_event = write_enable & (warn_hold == 4'd15) & (distance(write_code, rx_read_code) >= ENTRIES);
-
-  always @(posedge rx_clk) begin
-    if (write_clear)
-      warn_toggle <= 1'b0;
-    else if (warn_event)
-      warn_toggle <= ~warn_toggle;
-  end
-
   // crossings into core
+  genvar position;
   generate
     for (position = 0; position < WIDTH; position = position + 1) begin : write_sync
       sync_cell u_sync (
@@ -280,12 +242,6 @@ module lane_rx #(
     .clk (core_clk),
     .d   (flush_ack),
     .q   (core_flush_ack)
-  );
-
-  sync_cell u_warn_sync (
-    .clk (core_clk),
-    .d   (warn_toggle),
-    .q   (core_warn_toggle)
   );
 
   // flush handshake, core side
@@ -417,15 +373,14 @@ module lane_rx #(
     end
   end
 
-  // occupancy warning, core side
+  // occupancy warning
+  // Compared before this cycle's read, so the threshold is one word above the
+  // fill from which a new word has less than half a lane cycle to spare.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      warn_seen <= 1'b0;
-      warn_pulse <= 1'b0;
-    end else begin
-      warn_seen <= core_warn_toggle;
-      warn_pulse <= lane_active & (core_warn_toggle ^ warn_seen);
-    end
+    if (!core_rst_n)
+      warn_reg <= 1'b0;
+    else
+      warn_reg <= lane_started & lane_active & ~overflow_pulse & (visible >= CROWDED);
   end
 
   assign word_data = word_data_reg;
@@ -433,6 +388,6 @@ module lane_rx #(
   assign lane_ready = lane_ready_reg;
   assign fill = fill_reg;
   assign overflow = overflow_pulse;
-  assign warn = warn_pulse;
+  assign warn = warn_reg;
 
 endmodule

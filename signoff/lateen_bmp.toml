@@ -37,8 +37,8 @@ reason = "scan flops are swapped and stitched by the placement flow"
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx*.write_gray", "u_rx*.read_gray", "u_rx*.lane_status", "u_rx*.flush_req", "u_rx*.flush_ack", "u_rx*.warn_toggle"]
-reason = "Gray pointers of the elastic buffers, the lane reset status, the flush handshake and the warning toggle, each into a sync_cell"
+from = ["u_rx*.write_gray", "u_rx*.lane_status", "u_rx*.flush_req", "u_rx*.flush_ack"]
+reason = "Gray write pointers of the elastic buffers, the lane reset status and the flush handshake, each into a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,3 +57,16 @@ scheme = "other"
 modes = ["shift"]
 from = ["rx_rst*_n", "core_rst_n"]
 reason = "in scan mode the reset synchronizers pass their pins through, so the tester drives the resets directly"
+
+# hand-off views, committed from the final layout by make views-commit
+[[rebuilt]]
+committed = "views/lateen_bmp_*.lib"
+built = "$final/lateen_bmp_*.lib"
+
+[[rebuilt]]
+committed = "views/lateen_bmp.lef"
+built = "$final/lateen_bmp.lef"
+
+[[rebuilt]]
+committed = "views/lateen_bmp_*.sdc"
+built = "$final/lateen_bmp_*.sdc"
