@@ -18,6 +18,7 @@ $(CONTENT_DIR)/%.sha256: %
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
 include tools/sim.mk
 include tools/sim_scan.mk
 include tools/sim_reset.mk

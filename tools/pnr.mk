@@ -130,23 +130,3 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF)
 	  sed -n '/^clock trees of/,$$p' $(PNR_DIR)/clock_report.log | tee $(PNR_DIR)/clock_report.txt; exit $$status
 
 final: pnr-cts pnr-groute pnr-route pnr-finish pnr-gds clock-report
-
-# hand-off views: a Liberty model per corner, the abstract and each mode's constraints
-PNR_VIEWS = $(FINAL_DIR)/lateen_bmp_slow.lib $(FINAL_DIR)/lateen_bmp_fast.lib \
-  $(FINAL_DIR)/lateen_bmp_func.sdc $(FINAL_DIR)/lateen_bmp_shift.sdc
-PNR_VIEW_RUN = $(PNR_FINAL_ENV) laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
-
-$(FINAL_DIR)/lateen_bmp_slow.lib $(FINAL_DIR)/lateen_bmp_fast.lib: $(FINAL_DIR)/lateen_bmp_%.lib: \
-    $(call inputs,flow/views.tcl constraints/lateen_bmp.views.sdc $(PNR_FINAL_SPEF))
-	VIEW_CORNER=$* VIEW_SDC=constraints/lateen_bmp.views.sdc $(PNR_VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
-	  { tail -n 20 $(PNR_DIR)/views_$*.log; exit 1; }
-
-$(FINAL_DIR)/lateen_bmp.lef: $(FINAL_DIR)/lateen_bmp_slow.lib
-
-$(FINAL_DIR)/lateen_bmp_func.sdc $(FINAL_DIR)/lateen_bmp_shift.sdc: $(FINAL_DIR)/lateen_bmp_%.sdc: \
-    $(call inputs,flow/views.tcl $(PNR_FINAL_SPEF)) $(CONTENT_DIR)/constraints/lateen_bmp.%.sdc.sha256
-	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=constraints/lateen_bmp.$*.sdc $(PNR_VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
-	  { tail -n 20 $(PNR_DIR)/views_$*.log; exit 1; }
-
-.PHONY: views
-views: $(PNR_VIEWS) $(FINAL_DIR)/lateen_bmp.lef $(PNR_FINAL_GDS) $(PNR_FINAL_NETLIST)
