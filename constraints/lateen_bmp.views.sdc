@@ -1,18 +1,14 @@
-# functional mode for the block's timing views
-# The driving cell is left out: a timing model counts it into every arc, which would hide hold
-# misses at the top.
+# timing views of the block, one corner a session
+# The model counts a driving cell into every arc, which would hide hold misses at the top, and the
+# top adds its own port budgets and clock uncertainty, so all three are left out here.
 set clock_period 941
-source constraints/clocks.sdc
+foreach clock_name {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
+  create_clock -name $clock_name -period $clock_period [get_ports $clock_name]
+}
 source constraints/derates.sdc
 
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-
+# scan_en and scan_mode stay free, so that the test pins get their arcs in the model, and the
+# reset pins keep their recovery and removal checks for the same reason
 set_load 5 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-source constraints/lane_ports.sdc
-source constraints/core_ports.sdc
-source constraints/scan_ports.sdc
-source constraints/resets.sdc
 source constraints/crossings.sdc

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# one corner a session, so that no view takes another corner's delays
+# One corner a session: with several loaded, the fast view took the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set final $::env(FINAL_DIR)
 
+# the slow files' releases, since the kit holds two of some fast ones
 foreach vt $lib_vts {
   foreach group $lib_groups {
     foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] {
@@ -19,16 +20,18 @@ read_db $results/10_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# a mode's constraints, written out whole
-if {[info exists ::env(VIEW_MODE)]} {
-  write_sdc $final/${design}_$::env(VIEW_MODE).sdc
-  exit
-}
-
 read_spef $final/$design.spef
 
 write_timing_model -library_name ${design}_$corner $final/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $final/$design.lef
+
+# mean clock arrival at the registers in each mode, as sign-off counts it, with the ports' drivers
+source constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+set arrivals [open $final/${design}_arrivals_$corner.txt w]
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports {scan_en scan_mode}]
+  foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
+    puts $arrivals [format "%s %s %s %.3f" $mode $tag $clock [mean_clock_arrival $clock]]
+  }
 }
+close $arrivals
