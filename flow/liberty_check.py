@@ -18,7 +18,7 @@ DRIVER = []
 HELD = set()
 
 BUDGET = re.compile(r"^(set_input_delay|set_output_delay) -clock (\S+) -(max|min) "
-                    r"\[expr \{(-?[\d.]+) ([+-]) \$mean_arrival\(\S+\)\}\] \[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]$")
+                    r"\[expr \{(-?[\d.]+) ([+-]) \$(early|late)\(\S+\)\}\] \[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]$")
 
 
 def read_constraints(path, corner):
@@ -26,12 +26,13 @@ def read_constraints(path, corner):
     arrivals = None
     with open(path) as handle:
         text = handle.read()
-    table = re.search(r"array set mean_arrival \[dict get \{(.*?)\} \$::view_corner\]", text, re.S)
+    table = re.search(r"foreach \{clock figures\} \[dict get \{(.*?)\} \$::view_corner\]", text, re.S)
     for line in table.group(1).strip().splitlines():
         name, values = line.strip().split(" ", 1)
         if name == corner:
-            words = values.strip("{}").split()
-            arrivals = {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
+            arrivals = {(clock, side): float(value)
+                        for clock, early, late in re.findall(r"(\w+) \{([-\d.]+) ([-\d.]+)\}", values)
+                        for side, value in (("early", early), ("late", late))}
     for line in text.splitlines():
         match = re.match(r"create_clock -name (\S+) -period ([\d.]+)", line)
         if match:
@@ -53,9 +54,9 @@ def read_constraints(path, corner):
             HELD.add(match.group(1))
         match = BUDGET.match(line)
         if match:
-            command, clock, side, value, sign, braced, bare = match.groups()
+            command, clock, side, value, sign, reference, braced, bare = match.groups()
             patterns = braced or bare
-            value = float(value) + (1 if sign == "+" else -1) * arrivals[clock]
+            value = float(value) + (1 if sign == "+" else -1) * arrivals[(clock, reference)]
             budgets.append((command == "set_input_delay", clock, side, value, patterns.split()))
     if arrivals is None or not budgets or not loads:
         sys.exit("liberty_check: no budgets, arrivals at %s or loads in %s" % (corner, path))

@@ -24,14 +24,21 @@ read_spef $final/$design.spef
 
 write_timing_model -library_name ${design}_$corner $final/${design}_$corner.lib
 
-# mean clock arrival at the registers in each mode, as sign-off counts it, with the ports' drivers
+# Each clock's mean arrival at the registers in each mode, with the ports' drivers, and the early and
+# late arrival at the register nearest it, which sign-off's budgets take as their reference pin.
 source constraints/ports.sdc
 source /opt/signoff/sdc.tcl
 set arrivals [open $final/${design}_arrivals_$corner.txt w]
 foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports {scan_en scan_mode}]
   foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
-    puts $arrivals [format "%s %s %s %.3f" $mode $tag $clock [mean_clock_arrival $clock]]
+    set reference [lindex [at_mean_arrival $clock] 3]
+    with_output_to_variable text {report_arrival -digits 3 $reference}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rising $clock edge at [get_full_name $reference]"
+    }
+    puts $arrivals [format "%s %s %s %.3f %.3f %.3f %s" $mode $tag $clock [mean_clock_arrival $clock] $early $late \
+      [get_full_name $reference]]
   }
 }
 close $arrivals

@@ -1,16 +1,16 @@
-# a mode's constraints with nothing sourced, budgets counted from the measured mean clock arrivals
+# a mode's constraints with nothing sourced, budgets counted from the measured clock arrivals
 # tclsh flow/views_sdc.tcl MODE_SDC OUT LAYOUT ARRIVALS...
 set arrival_files [lassign $argv mode_sdc out layout]
 set mode [lindex [split [file tail $mode_sdc] .] end-1]
 
-# mean arrivals of this mode, by corner and clock
+# this mode's arrivals by corner and clock: mean, then early and late at the reference register
 set arrivals {}
 foreach file $arrival_files {
   set handle [open $file]
   foreach line [split [string trim [read $handle]] \n] {
-    lassign $line line_mode corner clock value
+    lassign $line line_mode corner clock mean early late reference
     if {$line_mode eq $mode} {
-      dict set arrivals $corner $clock $value
+      dict set arrivals $corner $clock [list $mean $early $late $reference]
     }
   }
   close $handle
@@ -83,7 +83,11 @@ proc record {command args} {
     set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
     set value [word [lindex $args end-1]]
     set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-    set args [lreplace $args end-1 end-1 "\[expr {$value $sign \$mean_arrival($clock)}\]"]
+    set side [expr {"-max" in $args ? "late" : "early"}]
+    if {"-max" ni $args && "-min" ni $args} {
+      error "views_sdc: a budget against the mean arrival needs -max or -min: $command $args"
+    }
+    set args [lreplace $args end-1 end-1 "\[expr {$value $sign \$${side}($clock)}\]"]
   }
   lappend lines [join [concat $command [lmap item $args {word $item}]]]
 }
@@ -121,14 +125,26 @@ set output [open $out w]
 puts $output "# $mode mode of lateen_bmp, written by flow/views_sdc.tcl from $mode_sdc"
 puts $output "# layout $layout"
 puts $output ""
-puts $output "# mean clock arrival at the registers in ps, by corner; set view_corner to SS, TT or FF first (SS if unset)"
+puts $output "# Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget"
+puts $output "# takes the late and a -min budget the early arrival at the register nearest the mean. Set"
+puts $output "# view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:"
+puts $output "#"
+puts $output [format "#   %-6s %-9s %8s %8s %8s  %s" corner clock mean early late register]
+foreach corner {SS TT FF} {
+  dict for {clock figures} [dict get $arrivals $corner] {
+    lassign $figures mean early late reference
+    puts $output [format "#   %-6s %-9s %8s %8s %8s  %s" $corner $clock $mean $early $late $reference]
+  }
+}
 puts $output "if {!\[info exists ::view_corner\]} {"
 puts $output "  set ::view_corner SS"
 puts $output "}"
-puts $output "array set mean_arrival \[dict get {"
+puts $output "foreach {clock figures} \[dict get {"
 foreach corner {SS TT FF} {
-  puts $output "  $corner {[join [lmap {clock value} [dict get $arrivals $corner] {format "%s %s" $clock $value}]]}"
+  puts $output "  $corner {[join [lmap {clock figures} [dict get $arrivals $corner] {format "%s {%s %s}" $clock {*}[lrange $figures 1 2]}]]}"
 }
-puts $output "} \$::view_corner\]"
+puts $output "} \$::view_corner\] {"
+puts $output "  lassign \$figures early(\$clock) late(\$clock)"
+puts $output "}"
 puts $output [join $lines \n]
 close $output
