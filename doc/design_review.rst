@@ -153,7 +153,7 @@ bench, and make targets of the project).
        unread.
      - minor
      - The warning is taken on the core side from the visible fill, at
-       ``ELASTIC_DEPTH`` - 4 words, where the depth derivation's margin for
-       lane wander is gone. The read pointer and the warning no longer cross
+       ``ELASTIC_DEPTH`` - 3 words, the fill of a lane whose gain on the
+       reads has used up the depth derivation's margin for lane wander. The read pointer and the warning no longer cross
        into or out of the lane clock.
      - ``make sim-occupancy``

@@ -166,10 +166,10 @@ address  name               access  reset       content
 
 Unused bits read 0. LANE_MAP holds the map taken at the last alignment.
 A lane's occupancy warning in ELASTIC_EVENTS is set when the lane has gained
-enough words on the core's reads to put a word at risk (Lateen-BMP
-specification, section Units and pipeline, lane_rx), and every overflow sets
-it together with the overflow bit. It stays clear in normal running at
-depth 6.
+enough words on the core's reads to use up the margin for lane wander
+(Lateen-BMP specification, section Units and pipeline, lane_rx), and every
+overflow sets it together with the overflow bit. It stays clear in normal
+running at depth 6.
 
 Requests that meet
 ------------------

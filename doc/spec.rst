@@ -148,28 +148,33 @@ lane_rx (four)
    The occupancy warning tells software that a lane has run far enough
    ahead of the core's reads to put a word at risk. It is raised on the core
    side in every cycle in which the lane is read, outside an overflow, with a
-   visible fill of ``ELASTIC_DEPTH`` - 4 words or more (2 at depth 6), and it
-   is registered like the fill. A word that becomes visible behind a fill of
-   *f* words is read *f* cycles later, so it leaves its entry at most
-   3.85 + *f* lane cycles after it was written (see Elastic depth), and the
-   entry is written again ``ELASTIC_DEPTH`` cycles after that. From a fill of
-   ``ELASTIC_DEPTH`` - 4 the half cycle kept for lane wander is gone, and
-   from ``ELASTIC_DEPTH`` - 3 the word can be lost at the longest read delay.
-   The warning is high in the cycle of every overflow pulse. It is not raised
-   before the lane's first read after a reset or flush, because the words
-   written until then are dropped by design.
+   visible fill of ``ELASTIC_DEPTH`` - 3 words or more (3 at depth 6), and it
+   is registered like the fill. The warning is high in the cycle of every
+   overflow pulse. It is not raised before the lane's first read after a
+   reset or flush, because the words written until then are dropped by
+   design.
 
-   In normal running the fill is 0 or 1, so the warning stays low at depth 6.
-   The core reads each word in the cycle in which it becomes visible, and a
-   synchronizer that takes a pointer bit one edge late only delays that word,
-   which leaves one word of fill for a cycle but never adds up. A lane off the
-   core's rate gains a whole word only every 50,000 cycles at 20 ppm, and the
-   DPLL acts on the first whole word that the phase word shows. At depth 6
-   the warning rises when a lane gains a second word on the reads: with no
-   DPLL, lanes 20 ppm fast do so within 100,000 cycles, 50 ppm fast within
-   40,000 and 2% fast within 100, before the first overflow. Each step of
-   two in the depth allows two more words. At depth 4 the threshold is 0,
-   and the warning is high in every cycle with a read.
+   A word that becomes visible behind a fill of *f* words is read *f* cycles
+   later, so it leaves its entry at most 3.85 + *f* lane cycles after it was
+   written (see Elastic depth), and the entry is written again
+   ``ELASTIC_DEPTH`` cycles after the write. With a gain of *g* words on the
+   reads the fill is *g*, or *g* + 1 in the cycles after a synchronizer that
+   took a pointer bit one edge late has caught up, because the reads had
+   followed the late pointer. The depth derivation keeps its half cycle for
+   lane wander up to a gain of ``ELASTIC_DEPTH`` - 5 words (1 at depth 6),
+   which never reaches the threshold. A gain of ``ELASTIC_DEPTH`` - 4 leaves
+   less than that margin and may raise the warning. A gain of
+   ``ELASTIC_DEPTH`` - 3 always raises it, and a word read at the longest
+   delay is then lost.
+
+   In normal running a lane gains at most one word, so the warning stays low
+   at depth 6. A lane off the core's rate gains a whole word only every
+   50,000 cycles at 20 ppm, and the DPLL acts on the first whole word that
+   the phase word shows. At depth 6 the warning can come with a second word
+   of gain and always comes with a third. With no DPLL, lanes 20 ppm fast
+   gain these within 100,000 and 150,000 cycles, 50 ppm fast within 40,000
+   and 60,000, and 2% fast within 100 and 150, before the first overflow. At
+   depth 4 the threshold is 1, which a late synchronizer alone can reach.
 
 lane_align (four)
    The bit aligner takes the 100 bits that start at the current bit offset

@@ -45,7 +45,7 @@ port                dir  width  domain    function
 ``lane_ready``      out  1      core      flush done and lane status clear for two cycles
 ``fill``            out  5      core      visible fill after this cycle's read
 ``overflow``        out  1      core      pulse: visible fill above ``DEPTH``
-``warn``            out  1      core      visible fill at ``DEPTH`` - 4 or more on a read
+``warn``            out  1      core      visible fill at ``DEPTH`` - 3 or more on a read
 ==================  ===  =====  ========  ================================================
 
 lane_align
