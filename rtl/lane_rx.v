@@ -24,7 +24,7 @@ module lane_rx #(
   localparam LIMIT = OFFSET + SPAN - 1;
   localparam [WIDTH-1:0] FIRST = OFFSET[WIDTH-1:0];
   localparam [WIDTH-1:0] LAST = LIMIT[WIDTH-1:0];
-  localparam RISK = DEPTH - 3;
+  localparam RISK = DEPTH - 2;
   localparam [WIDTH-1:0] ENTRIES = DEPTH[WIDTH-1:0];
   localparam [WIDTH-1:0] CROWDED = RISK[WIDTH-1:0];
   localparam [WIDTH:0] WRAP = SPAN[WIDTH:0];
@@ -374,8 +374,8 @@ module lane_rx #(
   end
 
   // occupancy warning
-  // Compared before this cycle's read, so the threshold is one word above the
-  // fill from which a new word has less than half a lane cycle to spare.
+  // The fill is taken before this cycle's read, so the threshold counts the
+  // word being read.
   always @(posedge core_clk) begin
     if (!core_rst_n)
       warn_reg <= 1'b0;
