@@ -8,8 +8,9 @@ set stage [setting CLOCK_STAGE 10_eco]
 set spef [setting CLOCK_SPEF ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $clock_insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $clock_skew_limit]
+set slew_limit [setting CLOCK_SLEW_LIMIT $clock_slew_limit]
 
-load_corners $stage
+load_corners $stage {slow fast typical}
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -22,7 +23,7 @@ if {$spef eq "" && $routed} {
   write_spef $spef
 }
 if {$spef ne ""} {
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     read_spef -corner $corner $spef
   }
   set source "parasitics from $spef"
@@ -33,7 +34,7 @@ if {$spef ne ""} {
 }
 
 puts "clock trees of $stage, $source"
-puts "insertion limit $insertion_limit ps, skew limit $skew_limit ps over flip-flop clock pins"
+puts "insertion limit $insertion_limit ps, skew limit $skew_limit ps over flip-flop clock pins, slew limit $slew_limit ps at TT"
 puts ""
 puts [format "%-9s %-5s %6s %8s %8s %8s  %s" tree corner flops mean max skew verdict]
 set misses 0
@@ -82,8 +83,33 @@ foreach clock [lmap object [all_clocks] {get_full_name $object}] {
 puts ""
 report_macro_leads $cts_macro_pin
 puts ""
+
+# clock slew at every register clock pin, macros included, at TT
+puts [format "%-9s %7s %10s  %-8s %s" tree pins "slew TT" verdict "worst pin"]
+foreach clock [lmap object [all_clocks] {get_full_name $object}] {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    with_output_to_variable text {report_slews -scenes typical -digits 2 $pin}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "no slew read at [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set verdict pass
+  if {$worst > $slew_limit} {
+    set verdict MISS
+    incr misses
+  }
+  puts [format "%-9s %7d %10.2f  %-8s %s" $clock [llength [all_registers -clock $clock -clock_pins]] $worst $verdict $worst_pin]
+}
+puts ""
 if {$misses} {
   puts "clock report: $misses tree and corner figures miss their limits"
   exit 1
 }
-puts "clock report: every tree meets its limits at both corners"
+puts "clock report: every tree meets its limits"

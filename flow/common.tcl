@@ -8,6 +8,7 @@ set lib_vts {LVT RVT SLVT}
 set lib_groups {AO INVBUF OA SEQ SIMPLE}
 # repairs add no scan flops, clock gates or flops without a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 proc read_libraries {} {
   global platform lib_corner lib_vts lib_groups macro_skew_master macro_bbuf_master
@@ -124,4 +125,30 @@ proc clock_port {iterm} {
     }
   }
   error "clock of [[$iterm getInst] getName] is too deep"
+}
+
+# The router takes the die outside the notch as an obstruction that abuts every notch pin, and marks
+# each of them. It routes in the bounding box instead, where the notch's own obstructions stand off
+# the pins on their layers, and the L is put back after.
+proc route_in_box {script} {
+  set block [ord::get_db_block]
+  set outline [$block getDieAreaPolygon]
+  $block setDieArea [$block getDieArea]
+  uplevel 1 $script
+  $block setDieArea $outline
+}
+
+proc router_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Hold repair alone may use the delay cells, where one takes the place of up to four buffers.
+# Left free elsewhere, they replaced the port buffers.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }

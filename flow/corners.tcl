@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# slow and fast corners, the SRAMs' typical views in both
-proc read_corners {} {
+# slow and fast corners, the SRAMs' typical views in all
+proc read_corners {{corners {slow fast}}} {
   global platform lib_vts lib_groups macro_skew_master macro_bbuf_master
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach vt $lib_vts {
       foreach group $lib_groups {
         # the slow files' releases, since the kit holds two of some fast ones
@@ -19,9 +20,9 @@ proc read_corners {} {
   set_dont_use $::dont_use_cells
 }
 
-proc load_corners {name} {
+proc load_corners {name {corners {slow fast}}} {
   global results
-  read_corners
+  read_corners $corners
   read_db $results/$name.odb
   set_routing_layers -signal $::fp_signal_layers -clock $::fp_clock_layers
 }

@@ -147,6 +147,9 @@ foreach entry $macros {
   incr index
 }
 
+# chains again in leaf order, so that most scan inputs take data from a flop on their own leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_timing
@@ -156,8 +159,12 @@ estimate_parasitics -placement
 report_trees [tree_figures]
 report_corners "tree built"
 
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
+
+# slew and capacitance again, with the hold cells in place
+repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -30,11 +30,15 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 # Widening the margin at global route to cover it took 17,000 more hold buffers.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
+repair_design
 detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $results/10_eco.drc.rpt -or_seed $droute_seed -verbose 1
+route_in_box {
+  detailed_route -output_drc $results/10_eco.drc.rpt -or_seed $droute_seed -verbose 1
+}
+puts "router violations: [router_markers $results/10_eco.drc.rpt]"
 
 filler_placement $droute_fill_cells
 global_connect

@@ -14,7 +14,8 @@ report_corners "global route"
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_hold $groute_hold_margin
+repair_design
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/9_groute.congestion.rpt

@@ -66,6 +66,15 @@ report_tns
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# each reset synchronizer keeps its own bypass inverter next to its bypass gate
+# Left free, repair merged the five into one INVx1 whose net crossed the die (564 ps at SS).
+foreach inst [$block getInsts] {
+  if {[string match "*.u_bypass_invert" [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/Y"]]
+  }
+}
+
 # slew, capacitance and long wires, the scan chains and scan_en included
 estimate_parasitics -placement
 repair_design

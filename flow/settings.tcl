@@ -24,8 +24,9 @@ set pin_length 0.2
 set pin_layers_west {M6}
 set pin_layers_east {M6}
 set pin_layers_south {M5}
-set pin_layers_notch_west {M4 M6}
-set pin_layers_notch_south {M5 M7}
+# one layer a face, so that a mirrored block puts every notch pin on the top's tracks
+set pin_layers_notch_west {M6}
+set pin_layers_notch_south {M5}
 set pin_edge_margin 4.0
 
 # taps
@@ -65,21 +66,23 @@ set cts_buffer BUFx12_ASAP7_75t_SL
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 60
-set cts_max_slew 60
+# the specification's 60 ps at TT less a fifth for what routing adds to the estimate
+set cts_max_slew 48
 set cts_macro_pin clk
-set cts_macro_lead 60
+# the SRAMs' 50 ps of hold on every input, with 60 ps of lead at SS, cost 1,488 hold cells
+set cts_macro_lead 100
 set cts_macro_corner slow
 set cts_macro_reach 250.0
 set cts_macro_delay 40.0
 set cts_macro_tries 8
 set cts_setup_margin 0
-set cts_hold_margin 10
+set cts_hold_margin 0
 
 # global route
 # M6 carries the framer bus over the block buffer's east column to the east pins
 set groute_adjustments {M2-M5 0.25 M6-M7 0.15}
 set groute_setup_margin 0
-set groute_hold_margin 15
+set groute_hold_margin -20
 
 # detailed route
 set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -95,3 +98,4 @@ set final_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # clock report
 set clock_insertion_limit 350
 set clock_skew_limit 80
+set clock_slew_limit 60
