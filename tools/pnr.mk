@@ -83,12 +83,14 @@ $(5): $(call inputs,flow/$(2).tcl $(PNR_LATE_COMMON) $(3) $(PNR_SDC))
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s, $$$$peak" | tee $(PNR_DIR)/$(1).time
 endef
 
-$(eval $(call pnr_late_stage,8_cts,cts,$(PNR_DIR)/7_place.odb,$(PNR_THREADS),$(PNR_DIR)/8_cts.odb))
+$(eval $(call pnr_late_stage,8_cts,cts,$(PNR_DIR)/7_place.odb $(PNR_DIR)/7_place.chains flow/scan_restitch.tcl,$(PNR_THREADS),$(PNR_DIR)/8_cts.odb))
 $(eval $(call pnr_late_stage,9_groute,groute,$(PNR_DIR)/8_cts.odb,$(PNR_THREADS),$(PNR_DIR)/9_groute.odb))
 $(eval $(call pnr_late_stage,10_droute,droute,$(PNR_DIR)/9_groute.odb,$(PNR_ROUTE_THREADS),$(PNR_DIR)/10_droute.odb))
 $(eval $(call pnr_late_stage,10_eco,eco,$(PNR_DIR)/10_droute.odb,$(PNR_ROUTE_THREADS),$(PNR_DIR)/10_eco.odb))
 $(eval $(call pnr_late_stage,11_finish,finish,$(PNR_DIR)/10_eco.odb,$(PNR_THREADS),$(PNR_FINAL_SPEF)))
 
+$(PNR_DIR)/7_place.chains: $(PNR_DIR)/7_place.odb
+$(PNR_DIR)/8_cts.chains: $(PNR_DIR)/8_cts.odb
 $(PNR_FINAL_DEF) $(PNR_FINAL_NETLIST): $(PNR_DIR)/10_eco.odb
 
 # The technology lists its LEFs relative to the DEF's folder, so the script is given them in full.
@@ -115,7 +117,7 @@ CLOCK_SPEF ?= $(if $(filter 10_eco,$(CLOCK_STAGE)),$(PNR_FINAL_SPEF))
 CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
 
-.PHONY: pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr-gds clock-report final
+.PHONY: pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr-gds clock-report electrical-gate final
 pnr-cts: $(PNR_DIR)/8_cts.odb
 pnr-groute: $(PNR_DIR)/9_groute.odb
 pnr-route: $(PNR_DIR)/10_droute.odb
@@ -129,4 +131,10 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF)
 	  -log $(PNR_DIR)/clock_report.log flow/clock_report.tcl > /dev/null; status=$$?; \
 	  sed -n '/^clock trees of/,$$p' $(PNR_DIR)/clock_report.log | tee $(PNR_DIR)/clock_report.txt; exit $$status
 
-final: pnr-cts pnr-groute pnr-route pnr-finish pnr-gds clock-report
+# the routed block at SS against the library's slew, capacitance and fanout limits; sign-off waits on it
+electrical-gate: $(PNR_DIR)/10_eco.odb $(PNR_FINAL_SPEF)
+	$(PNR_FINAL_ENV) laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(PNR_DIR)/electrical_gate.log \
+	  flow/electrical_gate.tcl > /dev/null; status=$$?; \
+	  sed -n '/pins over the limit/p;/electrical gate/p' $(PNR_DIR)/electrical_gate.log; exit $$status
+
+final: pnr-cts pnr-groute pnr-route pnr-finish pnr-gds clock-report electrical-gate

@@ -1,7 +1,7 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_NETLIST ?= $(BUILD)/final/lateen_bmp.v
-SCAN_CHAINS ?= $(BUILD)/pnr/7_place.chains
+SCAN_CHAINS ?= $(BUILD)/pnr/8_cts.chains
 SCAN_DIR ?= $(BUILD)/sim/scan
 SCAN_SEED ?= 1
 SCAN_TIMEOUT ?= 3600
