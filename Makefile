@@ -80,6 +80,12 @@ pin-table-check:
 current-table:
 	python3 flow/current_table.py --map $(FINAL_DIR)/lateen_bmp.current.txt --out $(CURRENT_TABLE)
 
+# hold cells by the endpoints they delay
+.PHONY: hold-cells
+hold-cells: $(PNR_FINAL_DEF)
+	python3 flow/hold_cells.py $(PNR_FINAL_DEF) $(foreach tag,$(PNR_VT_TAGS),--lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  | tee $(PNR_DIR)/hold_cells.txt
+
 # A failing own check that signoff/pending lists by its name is reported and does not stop the run.
 OWN_CHECKS = ir-sources-check check-floorplan clock-report gray-report vt-share sim-scan sim-reset sim-reset-netlist
 own-checks:
@@ -96,7 +102,7 @@ SIGNOFF_ARGS ?=
 
 # From a clean checkout: the layout to GDS and its views, sign-off, then the own checks.
 signoff:
-	$(MAKE) pnr-gds views
+	$(MAKE) pnr-gds views electrical-gate clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
 	$(MAKE) current-map
