@@ -86,6 +86,15 @@ hold-cells: $(PNR_FINAL_DEF)
 	python3 flow/hold_cells.py $(PNR_FINAL_DEF) $(foreach tag,$(PNR_VT_TAGS),--lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	  | tee $(PNR_DIR)/hold_cells.txt
 
+# the shapes at each M4 marker of the last whole sign-off run, and a cut of the layout at one
+DRC_MARKERS ?= $(BUILD)/signoff/full/drc/violations.txt
+DRC_RULES ?= M4.S.2 M4.W.5
+.PHONY: drc-trace
+drc-trace: $(PNR_FINAL_GDS)
+	python3 flow/drc_trace.py --markers $(DRC_MARKERS) --gds $(PNR_FINAL_GDS) --def $(PNR_FINAL_DEF) \
+	  $(foreach macro,$(PNR_MACROS),--lef $(PNR_PLATFORM)/lef/$(macro).lef) $(foreach rule,$(DRC_RULES),--rule $(rule)) \
+	  | tee $(PNR_DIR)/drc_trace.txt | tail -n 1
+
 # A failing own check that signoff/pending lists by its name is reported and does not stop the run.
 OWN_CHECKS = ir-sources-check check-floorplan clock-report gray-report vt-share sim-scan sim-reset sim-reset-netlist
 own-checks:
