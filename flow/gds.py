@@ -10,7 +10,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", action="append", default=[], help="layouts of cells and macros")
-    parser.add_argument("--black-box", action="append", default=[], help="macros that have no layout")
+    parser.add_argument("--black-box", action="append", default=[], help="macros that have no layout, left empty")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -44,29 +44,12 @@ def main():
     if empty:
         sys.exit(f"cells without a layout: {', '.join(empty[:20])}")
 
-    # macros without a layout get their LEF's pins, labels and outline
-    abstract_options = db.Technology.technology_from_xml(technology.to_xml()).load_layout_options
-    abstract_config = abstract_options.lefdef_config
-    abstract_config.lef_files = []
-    abstract_config.read_lef_with_def = False
-    abstract_options.lefdef_config = abstract_config
+    # The kit has no layout for its SRAMs, so their cells stay empty, as in the kit's own flow. Drawn
+    # from the LEF, their 24 nm pins beside the SRAM's own supply strips broke M4 spacing and width.
     for name in args.black_box:
         cell = layout.cell(name)
-        if cell is None:
-            continue
-        for path in args.lef[1:]:
-            with open(path) as lef:
-                if f"MACRO {name}\n" not in lef.read():
-                    continue
-            abstract = db.Layout()
-            abstract.dbu = layout.dbu
-            abstract.read(path, abstract_options)
-            if abstract.cell(name) is not None:
-                cell.copy_tree(abstract.cell(name))
-                print(f"{name}: no layout in the kit, streamed as its LEF pins from {path}")
-                break
-        else:
-            sys.exit(f"no LEF holds {name}")
+        if cell is not None and not cell.bbox().empty():
+            sys.exit(f"{name} has shapes, but is named as a macro without a layout")
 
     for extra in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         extra.prune_cell()
