@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 failing case worked through the plan. A second reading of the plan added the
 cases S1 to S3, the four-state reset simulation found S4, and a count of the
-occupancy warnings in the bench runs found S5. The test or run that covers
+occupancy warnings in the bench runs found S5, and the whole sign-off run on the third layout of the frozen RTL and the router's report found C1 to C5. The test or run that covers
 each is named as it stands in the testbench (``+test=`` runs of the sign-off
 bench, and make targets of the project).
 
@@ -157,3 +157,47 @@ bench, and make targets of the project).
        reads has used up the depth derivation's margin for lane wander. The read pointer and the warning no longer cross
        into or out of the lane clock.
      - ``make sim-occupancy``
+   * - C1
+     - The DRC deck marks M4 spacing (40 nm) and width (44 nm) at the pin
+       edges of the skew-buffer SRAMs.
+     - minor
+     - Every marker lay on the SRAM's LEF abstract, which the GDS merge
+       drew in place of the layout that the kit does not have: a 24 nm
+       signal pin 24 nm from the SRAM's own supply strip, or an unconnected
+       24 nm pin. The SRAM cells are now left empty in the GDS, as the
+       kit's own flow leaves them, and the router's wires to their pins
+       stay in.
+     - Sign-off ``drc`` and ``lvs``; ``make drc-trace`` on layout C's
+       markers (run record "Closure by violation class")
+   * - C2
+     - The router marks every notch pin against the die outside the notch
+       (1,842 markers), and a mirrored block puts only one of a face's two
+       pin layers on the top's tracks.
+     - minor
+     - Detailed routing runs with the die set to the bounding box, where the
+       notch's own obstructions stand off the pins, and the L is set back
+       after. One pin layer a notch face.
+     - The router's report of the routing and ECO stages (``make final``),
+       sign-off ``routing``, ``make top-trial`` and ``make top-trial-flips``
+   * - C3
+     - Two pins on the scan bypass net exceed the 320 ps slew limit at SS,
+       because repair merged the five bypass inverters into one tree.
+     - serious
+     - The bypass inverters are kept as placed, and slew repair follows
+       every stage that adds cells.
+     - ``make electrical-gate`` (before sign-off in ``make signoff``) and
+       sign-off ``electrical``
+   * - C4
+     - Nine clock pins reach 60.95 ps of slew at TT against 60 ps.
+     - minor
+     - The trees are built to 48 ps.
+     - ``make clock-report`` (slew at TT for every tree) and sign-off
+       ``clocks``
+   * - C5
+     - Hold takes 16,132 of 101,356 cells, 9,167 of them on scan inputs.
+     - minor
+     - Scan chains stitched again in leaf order after the tree, delay cells
+       in hold repair, hold repaired after routing from extracted
+       parasitics, 100 ps of SRAM clock lead.
+     - ``make hold-cells``, and sign-off ``slack`` at SS and FF in both
+       modes
