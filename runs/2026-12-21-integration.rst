@@ -1,89 +1,110 @@
-Integration figures of layout C
-===============================
+Integration figures of the final layout
+=======================================
 
-The integration notes take their figures from the current routed layout,
-layout C, the third layout of the record Whole sign-off runs on the frozen
-outline (runs/2026-12-20-signoff-full.rst). The layout flow was being run
-again in the main build folders, so layout C's routed database, grid DEF
-and final folder were copied into ``build/v3/`` and every command below was
-given ``PNR_DIR=build/v3/pnr FINAL_DIR=build/v3/final``. The copied DEF has
-the SHA-256 that sign-off recorded for layout C (920a78f3...).
+The integration notes were refreshed from the final layout at commit
+91bda73, in place of layout C. The layout is that of ``build/pnr`` and
+``build/final``: the RTL with the occupancy warning on the core side, the
+flow with one pin layer on each notch face, scan chains restitched after
+the clock tree and hold repair with delay cells. The views in ``views/``
+are byte for byte those of ``build/final``. Its DEF begins with SHA-256
+b4a2b0ded5ba, which the abstract's first line repeats.
 
-The clock and Gray-bus rules depend on the layout stages. ``make -n`` showed
-that on the copy they would have rebuilt every stage from synthesis on, so
-they were run with ``-o build/v3/pnr/10_eco.odb -o
-build/v3/final/lateen_bmp.spef``, which then left only the report itself.
-The generators of the notes name no prerequisite and start no stage.
+The layout folders belong to the layout flow, so nothing was written there
+and no stage was run. Every make call was first run with ``-n`` and given
+``-o`` for each layout file that it depends on. The clock and Gray-bus
+reports write their logs into the folder of the database that they read,
+so they were given ``build/v4`` through a link to ``build/pnr/10_eco.odb``.
+``make ir-sources-check`` writes its copy of the feed points into
+``build/``, so its command was run by hand into ``build/v4``.
 
 Runs
 ----
 
-==========================================  ===================================================
-command                                     result
-==========================================  ===================================================
-``make clock-report CLOCK_STAGE=10_eco``    every tree within 350 ps and 80 ps at SS and FF
-``make gray-report``                        pass, see runs/2026-12-21-gray.rst
-``make current-map``                        248.4 mA, the same file as the final folder's
-``flow/ir_sources.py`` on ``5_grid.def``    265 and 257 feed points, the committed sources
-``make pin-table``                          2,001 signal pins on five edges, 120 lines
-``make current-table``                      11 rows of 11 tiles
-``make pin-table-check``                    the committed table matches the DEF
-==========================================  ===================================================
+======================================================  ================================================
+command                                                 result
+======================================================  ================================================
+``make pin-table -o build/final/lateen_bmp.def``        2,001 signal pins, notch west M6, notch south M5
+``make pin-table-check -o build/final/lateen_bmp.def``  the committed table matches the DEF
+``make clock-report PNR_DIR=build/v4 -o ...``           every tree within its limits, as ``build/pnr``'s
+``make gray-report GRAY_DIR=build/v4 -o ...``           pass, see the run record Gray-bus report
+``flow/ir_sources.py`` on ``build/pnr/5_grid.def``      265 and 257 feed points, the committed sources
+``flow/current_map.py`` on the partial run's power      244.6 mA in all, into ``build/v4``
+``make current-table FINAL_DIR=build/v4 -o ...``        11 rows of 11 tiles
+======================================================  ================================================
 
-The two reports took 35 s and 34 s with 4 threads, and the rest a few
-seconds each. ``make current-map`` read sign-off's power per instance of
-the same whole run. The clock report's trees:
+The ``-o`` options of the two reports were ``-o build/v4/10_eco.odb -o
+build/pnr/10_eco.odb -o build/final/lateen_bmp.spef``. ``make current-map``
+reads the power per instance of the last whole run, so its command was run
+by hand with ``--power build/signoff/onlyI/power/instances.tsv``, the power
+of the partial sign-off run on the final layout, and wrote
+``build/v4/lateen_bmp.current.txt``. ``make current-table`` was then given
+``FINAL_DIR=build/v4`` and ``-o build/final/lateen_bmp.def``. The clock
+report gave the same output as the one that the layout flow wrote into
+``build/pnr`` after its final stage:
 
 .. code-block:: text
 
-   clock trees of 10_eco, parasitics from build/v3/final/lateen_bmp.spef
-   insertion limit 350 ps, skew limit 80 ps over flip-flop clock pins
+   clock trees of 10_eco, parasitics from build/final/lateen_bmp.spef
+   insertion limit 350 ps, skew limit 80 ps over flip-flop clock pins, slew limit 60 ps at TT
 
    tree      corner  flops     mean      max     skew  verdict
-   rx_clk0   slow     735    158.6    165.9     13.0  pass
-   rx_clk0   fast     735     93.1    105.1     17.7  pass
-   rx_clk1   slow     735    172.6    180.1     28.9  pass
-   rx_clk1   fast     735    107.9    112.4     11.1  pass
-   rx_clk2   slow     735    165.8    173.1     15.7  pass
-   rx_clk2   fast     735     99.3    107.0     17.7  pass
-   rx_clk3   slow     735    178.8    185.3     18.6  pass
-   rx_clk3   fast     735    105.4    109.8      9.8  pass
-   core_clk  slow   19053    258.1    289.6     53.5  pass
-   core_clk  fast   19053    172.0    193.2     38.0  pass
+   rx_clk0   slow     722    152.7    161.0     15.3  pass
+   rx_clk0   fast     722     90.0    101.4     18.5  pass
+   rx_clk1   slow     722    192.3    202.9     41.0  pass
+   rx_clk1   fast     722    118.4    124.2     16.2  pass
+   rx_clk2   slow     722    162.5    169.0     13.2  pass
+   rx_clk2   fast     722     97.7    107.5     18.5  pass
+   rx_clk3   slow     722    181.8    190.3     28.8  pass
+   rx_clk3   fast     722    106.5    111.1      8.8  pass
+   core_clk  slow   19041    286.6    301.9     31.6  pass
+   core_clk  fast   19041    192.5    211.8     33.3  pass
 
-   clock report: every tree meets its limits at both corners
+   tree         pins    slew TT  verdict  worst pin
+   rx_clk0       722      26.70  pass     u_rx0.slot[1].word[81]$_DFF_P_/CLK
+   rx_clk1       722      26.19  pass     u_rx1.slot[0].word[82]$_DFF_P_/CLK
+   rx_clk2       722      27.11  pass     u_rx2.slot[5].word[95]$_DFF_P_/CLK
+   rx_clk3       722      31.13  pass     u_rx3.slot[1].word[87]$_DFF_P_/CLK
+   core_clk    19053      42.99  pass     u_rx2.lane_ready_reg$_DFF_P_/CLK
 
-Its figures equal those of the own checks after the whole sign-off run
-(``core_clk`` 289.6 ps and 53.5 ps, lanes 185.3 ps and 28.9 ps at SS). The
-SRAMs' clocks are ahead of the registers that feed them by 47.3 to 71.6 ps
-at SS. The typical mean arrivals in the notes are sign-off's figures of the whole
-run, and the Liberty figures were read from layout C's slow and fast
-models in its final folder, at the first entry of each table (sharp edges,
-least load), worst over each port group.
+   clock report: every tree meets its limits
+
+Each lane tree has 13 flops fewer than on layout C (722 against 735),
+because the read-pointer synchronizers and the warning's crossing left the
+lanes, and ``core_clk`` has 12 fewer (19,041 against 19,053). The SRAMs'
+clocks lead the registers that feed them by 72.9 to 148.5 ps at SS (47.3 to
+71.6 ps on layout C). The worst clock slew at TT is 43.0 ps, against 60.95
+ps on layout C.
+
+The other figures of the notes were read from files of the final layout:
+
+=======================================  ==============================================================
+figure                                   source
+=======================================  ==============================================================
+mean arrivals at SS, TT and FF           ``views/lateen_bmp_func.sdc``, written by ``flow/views_sdc.tcl``
+Liberty insertion, checks, clock to out  ``views/lateen_bmp_{slow,typical,fast}.lib``, first entry of
+                                         each table (sharp edges, least load), worst of each group
+scan chains                              ``build/pnr/8_cts.chains``, ``make sim-scan``
+hold cells                               ``build/pnr/hold_cells.txt`` (``make hold-cells``)
+trial top                                ``build/own_top-trial.log``, ``build/own_top-trial-flips.log``
+IR drop and power                        ``build/signoff/onlyI/report.json``
+=======================================  ==============================================================
+
+The Liberty insertion is the rising edge of the clock-tree path tables.
+With the falling edge the ``core_clk`` largest would read 321.6 ps at SS,
+20 ps above the clock report's largest.
 
 Checks on bad inputs
 --------------------
 
-Each was run once on an input made wrong on purpose:
+``flow/pin_table.py --check`` was run on a copy of the new table with the
+position of ``serdes0_valid`` moved by 8 nm, and exited 1 with
+``pins_stale.rst differs from the pins of build/final/lateen_bmp.def: run
+make pin-table``.
 
-============================================================  ==========================================================
-input                                                         result
-============================================================  ==========================================================
-DEF with ``cfg_in_data[0]`` moved 5 um into the block         exit 1, ``pin cfg_in_data[0] touches 0 edges``
-pin table with one position of ``frm_data`` changed           exit 1, ``pins_stale.rst differs from the pins of ...``
-``make pin-table-check`` with a final folder that has no DEF  exit 2, ``missing build/v3/missing/lateen_bmp.def``
-current map with one tile raised by 9 mA                      exit 1, ``tiles add up to 257.3 mA, the header says 248.4``
-============================================================  ==========================================================
+Not checked
+-----------
 
-The same DEF cut to its header, tracks and pins gives the committed table
-but for its first line, which names the DEF.
-
-Not used
---------
-
-``flow/check_floorplan.py`` run on the routed DEF fails its utilization and
-scan items (94.9%, and 5,340 of 21,983 flops traced), because it counts the
-hold cells and cannot follow a chain through them. It is a check of the
-placed design, so the notes take the chain figures from the sign-off
-record and ``make sim-scan`` instead. Per-chain lengths of the core chains
-were not read, and the typical corner has no clock report.
+The clock report has no typical corner, so the typical figures are the
+mean arrivals of the mode constraints. The worst setup and hold slacks are
+left to the run record Whole sign-off run from a fresh clone, which was
+being made at the same time.

@@ -74,6 +74,27 @@ paired arrangement. Run on a copy of the abstract edited by hand, with the
 all 8,004 nets with no marker. That pin plan is a change of the layout's
 pin layers for its owner, and is not made here.
 
+Final layout
+------------
+
+At commit 91bda73 the final layout has one layer on each notch face, M6 on
+the west face and M5 on the south face, so the abstract's pins use M6 and
+M5 alone. ``make top-trial`` and ``make top-trial-flips`` on it pass. Each
+MX block sits 8 nm above the 0.192 um grid in y, which puts its M6 pins on
+the top's tracks, and each MY block on the grid. The last lines of
+``build/own_top-trial.log`` and ``build/own_top-trial-flips.log``:
+
+.. code-block:: text
+
+   top trial single: PASS, 1 blocks, 2001 nets, 0 markers
+   top trial column: PASS, 4 blocks, 8004 nets, 0 markers
+
+   top trial paired: PASS, 4 blocks, 8004 nets, 0 markers
+   top trial square: PASS, 4 blocks, 8004 nets, 0 markers
+
+Every block of both runs reports no pin off the top's tracks, and every pin
+has access.
+
 Checks seen to fail
 -------------------
 
