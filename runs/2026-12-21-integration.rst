@@ -86,8 +86,16 @@ Liberty insertion, checks, clock to out  ``views/lateen_bmp_{slow,typical,fast}.
 scan chains                              ``build/pnr/8_cts.chains``, ``make sim-scan``
 hold cells                               ``build/pnr/hold_cells.txt`` (``make hold-cells``)
 trial top                                ``build/own_top-trial.log``, ``build/own_top-trial-flips.log``
-IR drop and power                        ``build/signoff/onlyI/report.json``
+IR drop, power                           ``build/signoff/onlyI/ir/{VDD,VSS}.log`` and ``.voltage.csv``,
+                                         ``build/signoff/onlyI/power/instances.tsv``
 =======================================  ==============================================================
+
+The partial run had not written its ``report.json`` when the notes were
+committed, although its log showed power and ir passed. The drop of each
+rail is that of the rail's own log, the worst instance is the lowest
+(VDD) or highest (VSS) voltage of its ``.voltage.csv``, and the power is the
+current map's total at 0.7 V, with the leakage summed from the power per
+instance. The breakdown of the power by group was not read.
 
 The Liberty insertion is the rising edge of the clock-tree path tables.
 With the falling edge the ``core_clk`` largest would read 321.6 ps at SS,
