@@ -19,6 +19,12 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-20  6      routed, ECO    +94.1 ps       0          +9.5 ps      0         1,842 (N)   not kept    2026-12-20-signoff-full.rst
 2026-12-21  6      placement      +3.1 ps        0          n/a          n/a       n/a         14,231      2026-12-20-signoff-full.rst
 2026-12-21  6      routed, ECO    +113.5 ps (S)  0          +5.3 ps (S)  0         1,842 (N)   15,804 (S)  2026-12-20-signoff-full.rst
+2026-12-21  6      routed, ECO    +41.1 ps       0          +6.4 ps      0         0           not kept    2026-12-21-closure.rst (D)
+2026-12-21  6      routed, ECO    +70.7 ps       0          +5.0 ps      0         0           not kept    2026-12-21-closure.rst (E)
+2026-12-21  6      routed, ECO    +106.7 ps      0          +5.3 ps      0         0           not kept    2026-12-21-closure.rst (F)
+2026-12-21  6      routed, ECO    +54.9 ps       0          +4.9 ps      0         0           not kept    2026-12-21-closure.rst (G)
+2026-12-21  6      routed, ECO    +106.3 ps      0          +5.0 ps      0         0           not kept    2026-12-21-closure.rst (H)
+2026-12-21  6      routed, ECO    +74.8 ps       0          +5.3 ps      0         0           not kept    2026-12-21-closure.rst (I)
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
