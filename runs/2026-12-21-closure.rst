@@ -222,3 +222,10 @@ layout C, routed all 8,004 nets with no marker.
 ``signoff run --only`` on layout I with the SRAM pins still drawn passed
 size, structure, equiv, placement, rtl, crossings and lvs before the whole
 run from a fresh clone was started.
+
+The whole run of ``make signoff`` from a fresh clone of commit d6c6d58
+(record "Whole sign-off run from a fresh clone") rebuilt layout I exactly
+and passed 28 checks, DRC (0 markers judged), electrical and clocks
+(42.32 ps at TT) among them. It failed routing on one M5 spacing marker at
+the notch's south face, which the bounding-box routing of the notch let
+through; that row stands in ``signoff/pending`` with its planned fix.
