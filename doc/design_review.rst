@@ -176,7 +176,9 @@ bench, and make targets of the project).
      - minor
      - Detailed routing runs with the die set to the bounding box, where the
        notch's own obstructions stand off the pins, and the L is set back
-       after. One pin layer a notch face.
+       after. One pin layer a notch face. Sign-off's router check still
+       finds one M5 marker where a wire of another net reached the south
+       face through that standoff; it stands in ``signoff/pending``.
      - The router's report of the routing and ECO stages (``make final``),
        sign-off ``routing``, ``make top-trial`` and ``make top-trial-flips``
    * - C3
