@@ -45,3 +45,9 @@ check-floorplan      6 s     34 of 34 items
 9 passed, 0 failed, 24 minutes in all. An earlier clone of commit a3e26e9
 failed pnr-gate: the false path on ``scan_en`` left 22,067 endpoints
 unconstrained, which led to the 10 ns bound in the flow constraints.
+
+``.ci/run`` on a clean clone of commit b8dd298 (the whole sign-off run's
+record on main), with an empty ``HOME``, passed 9 of 9 in 25 minutes:
+bench 196 s (design 14 of 14, bench 18 of 18), mutants 392 s, coverage
+225 s, synth 33 s, place 46 s, pnr-gate 6 s, equiv-placed 26 s
+(equivalent), early 458 s, check-floorplan 6 s (34 of 34).
