@@ -57,12 +57,12 @@ initialize_floorplan -site $fp_site \
 source $platform/openRoad/make_tracks.tcl
 
 # notch kept clear
-# On the layers of the notch pins the obstruction stands off the face by 0.1 um, or the pins
-# lose their spacing to it. Those layers run across the face, so no wire fits along the gap.
+# On the layers of the notch pins the obstruction stands off the face by notch_standoff, or the
+# pins lose their spacing to it; pins.tcl keeps wires of other nets away from the face.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 odb::dbBlockage_create $block [um $notch_x] [um $notch_y] [um $width] [um $height]
-set standoff 0.1
+set standoff $notch_standoff
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   set x [expr {$notch_x + ($layer in $pin_layers_notch_west ? $standoff : 0.0)}]
   set y [expr {$notch_y + ($layer in $pin_layers_notch_south ? $standoff : 0.0)}]

@@ -102,4 +102,65 @@ if {$unplaced ne {}} {
   error "ports left unplaced: $unplaced"
 }
 
+# Detailed routing runs with the die set to the bounding box (route_in_box), where the notch
+# obstruction stands notch_standoff off a face on its pin layer, and sign-off takes the face as an
+# obstruction, to which a wire needs the wide spacing. An obstruction at the face would need that
+# spacing from the pins too. So every track of the pin layer that holds no pin is blocked inside the
+# die by a piece of the layer's own width (narrow shapes, with the plain spacing to the pins beside
+# them), set back by notch_track_setback from the face, clear of the pins' end-of-line keep-out.
+# A wire of another net then ends at least the setback, the piece and its end-to-end spacing short
+# of the face; the pin layer's wires run across the face, so none can turn along it.
+proc block_face_tracks {layer_name face from to} {
+  global notch_track_setback notch_track_block
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set half [expr {[$layer getWidth] / 2}]
+  set face_dbu [um $face]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$vertical && [$box yMax] == $face_dbu} {
+          dict set pins [expr {([$box xMin] + [$box xMax]) / 2}] 1
+        } elseif {!$vertical && [$box xMax] == $face_dbu} {
+          dict set pins [expr {([$box yMin] + [$box yMax]) / 2}] 1
+        }
+      }
+    }
+  }
+  if {[dict size $pins] == 0} {
+    error "no $layer_name pin on the notch face at $face"
+  }
+  set near [um [expr {$face - $notch_track_setback}]]
+  set far [um [expr {$face - $notch_track_setback - $notch_track_block}]]
+  set pieces 0
+  foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+    if {$track - $half < [um $from] || $track + $half > [um $to] || [dict exists $pins $track]} {
+      continue
+    }
+    if {$vertical} {
+      odb::dbObstruction_create $block $layer [expr {$track - $half}] $far [expr {$track + $half}] $near
+    } else {
+      odb::dbObstruction_create $block $layer $far [expr {$track - $half}] $near [expr {$track + $half}]
+    }
+    incr pieces
+  }
+  puts [format "%s at the notch face %.3f um: %d pins, %d other tracks blocked" \
+    $layer_name $face [dict size $pins] $pieces]
+  if {$pieces == 0} {
+    error "no track blocked on $layer_name at the notch face"
+  }
+}
+foreach layer $pin_layers_notch_south {
+  block_face_tracks $layer $notch_y $notch_x $width
+}
+foreach layer $pin_layers_notch_west {
+  block_face_tracks $layer $notch_x $notch_y $height
+}
+
 save_stage 3_pins

@@ -28,6 +28,11 @@ set pin_layers_south {M5}
 set pin_layers_notch_west {M6}
 set pin_layers_notch_south {M5}
 set pin_edge_margin 4.0
+# the notch obstruction on a face's pin layer stands this far off the face, for the pins' spacing
+set notch_standoff 0.1
+# pins.tcl blocks every other track of that layer inside the die, this far below the face and this long
+set notch_track_setback 0.06
+set notch_track_block 0.1
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
