@@ -1,33 +1,33 @@
 # func mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.func.sdc
-# layout 10_eco.odb b82468ef8bdf, lateen_bmp.spef da0671597219, lateen_bmp.v 7f45210d5f77
+# layout 10_eco.odb d0d4b04d7ddd, lateen_bmp.spef fb2f6abb0c73, lateen_bmp.v 55edd5afca95
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    152.731  139.057  166.409  u_rx0.slot[3].word[89]$_DFF_P_/CLK
-#   SS     rx_clk1    192.278  177.683  209.506  u_rx1.slot[0].word[75]$_DFF_P_/CLK
-#   SS     rx_clk2    162.478  150.463  174.500  u_rx2.input_data[28]$_DFF_P_/CLK
-#   SS     rx_clk3    181.803  166.707  197.079  u_rx3.slot[0].word[68]$_DFF_P_/CLK
-#   SS     core_clk   286.586  263.736  309.429  u_bbuf.g_bank[1].tail[499]$_DFF_P_/CLK
-#   TT     rx_clk0    111.348  101.705  120.980  u_rx0.slot[3].word[73]$_DFF_P_/CLK
-#   TT     rx_clk1    143.804  132.132  155.468  u_rx1.slot[0].word[4]$_DFF_P_/CLK
-#   TT     rx_clk2    119.740  109.666  129.820  u_rx2.slot[3].word[11]$_DFF_P_/CLK
-#   TT     rx_clk3    131.889  121.086  142.614  u_rx3.slot[0].word[36]$_DFF_P_/CLK
-#   TT     core_clk   225.031  208.885  241.176  u_align0.g_stream[3].symbols[25]$_DFFE_PP_/CLK
-#   FF     rx_clk0     89.951   82.316   97.599  u_rx0.slot[0].word[91]$_DFF_P_/CLK
-#   FF     rx_clk1    118.377  109.127  127.631  u_rx1.slot[2].word[5]$_DFF_P_/CLK
-#   FF     rx_clk2     97.660   89.702  105.610  u_rx2.slot[2].word[19]$_DFF_P_/CLK
-#   FF     rx_clk3    106.508   97.949  115.051  u_rx3.slot[0].word[65]$_DFF_P_/CLK
-#   FF     core_clk   192.480  178.903  206.055  u_packer.residue[407]$_DFF_P_/CLK
+#   SS     rx_clk0    156.030  142.170  169.884  u_rx0.slot[2].word[39]$_DFF_P_/CLK
+#   SS     rx_clk1    192.324  176.186  207.215  u_rx1.slot[0].word[38]$_DFF_P_/CLK
+#   SS     rx_clk2    166.606  154.366  178.855  u_rx2.write_select[0]$_DFFE_PP_/CLK
+#   SS     rx_clk3    186.490  170.838  202.127  u_rx3.slot[2].word[92]$_DFF_P_/CLK
+#   SS     core_clk   283.021  261.117  304.927  u_deskew.check_early[1]$_DFF_P_/CLK
+#   TT     rx_clk0    113.199  103.483  122.888  u_rx0.slot[2].word[91]$_DFF_P_/CLK
+#   TT     rx_clk1    143.862  132.230  155.459  u_rx1.slot[0].word[8]$_DFF_P_/CLK
+#   TT     rx_clk2    122.469  112.132  132.819  u_rx2.slot[4].word[26]$_DFF_P_/CLK
+#   TT     rx_clk3    135.063  124.287  145.839  u_rx3.slot[4].word[70]$_DFF_P_/CLK
+#   TT     core_clk   220.955  204.198  237.714  u_slip.stream[13].word_high[47]$_DFF_P_/CLK
+#   FF     rx_clk0     91.053   83.419   98.699  u_rx0.slot[3].word[66]$_DFF_P_/CLK
+#   FF     rx_clk1    118.478  109.148  127.789  u_rx1.slot[1].word[49]$_DFF_P_/CLK
+#   FF     rx_clk2     99.847   91.862  107.833  u_rx2.slot[5].word[19]$_DFF_P_/CLK
+#   FF     rx_clk3    108.858  100.215  117.511  u_rx3.slot[3].word[49]$_DFF_P_/CLK
+#   FF     core_clk   187.967  174.324  201.604  u_bbuf.g_bank[0].tail[415]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {139.057 166.409} rx_clk1 {177.683 209.506} rx_clk2 {150.463 174.500} rx_clk3 {166.707 197.079} core_clk {263.736 309.429}}
-  TT {rx_clk0 {101.705 120.980} rx_clk1 {132.132 155.468} rx_clk2 {109.666 129.820} rx_clk3 {121.086 142.614} core_clk {208.885 241.176}}
-  FF {rx_clk0 {82.316 97.599} rx_clk1 {109.127 127.631} rx_clk2 {89.702 105.610} rx_clk3 {97.949 115.051} core_clk {178.903 206.055}}
+  SS {rx_clk0 {142.170 169.884} rx_clk1 {176.186 207.215} rx_clk2 {154.366 178.855} rx_clk3 {170.838 202.127} core_clk {261.117 304.927}}
+  TT {rx_clk0 {103.483 122.888} rx_clk1 {132.230 155.459} rx_clk2 {112.132 132.819} rx_clk3 {124.287 145.839} core_clk {204.198 237.714}}
+  FF {rx_clk0 {83.419 98.699} rx_clk1 {109.148 127.789} rx_clk2 {91.862 107.833} rx_clk3 {100.215 117.511} core_clk {174.324 201.604}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
