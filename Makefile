@@ -105,13 +105,14 @@ own-checks:
 	  else echo "$$check: FAIL, see $(BUILD)/signoff/own/$$check.log"; status=1; fi; \
 	done; exit $$status
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; --release compares with it, so it takes a run of its own
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 # From a clean checkout: the layout to GDS and its views, sign-off, then the own checks.
 signoff:
 	$(MAKE) pnr-gds views electrical-gate clock-report
+	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
 	$(MAKE) current-map
