@@ -176,11 +176,13 @@ bench, and make targets of the project).
      - minor
      - Detailed routing runs with the die set to the bounding box, where the
        notch's own obstructions stand off the pins, and the L is set back
-       after. One pin layer a notch face. Sign-off's router check still
-       finds one M5 marker where a wire of another net reached the south
-       face through that standoff; it stands in ``signoff/pending``.
+       after. One pin layer a notch face. Every other track of that layer
+       is blocked just inside the face by a narrow piece, so that no wire of
+       another net ends near the face, where sign-off's router check had
+       found one on layout I.
      - The router's report of the routing and ECO stages (``make final``),
-       sign-off ``routing``, ``make top-trial`` and ``make top-trial-flips``
+       sign-off ``routing`` (run record "Whole sign-off run of the final
+       layout"), ``make top-trial`` and ``make top-trial-flips``
    * - C3
      - Two pins on the scan bypass net exceed the 320 ps slew limit at SS,
        because repair merged the five bypass inverters into one tree.
@@ -193,13 +195,13 @@ bench, and make targets of the project).
      - Nine clock pins reach 60.95 ps of slew at TT against 60 ps.
      - minor
      - The trees are built to 48 ps.
-     - ``make clock-report`` (slew at TT for every tree) and sign-off
-       ``clocks``
+     - ``make clock-report`` (slew at TT for every tree, 57.57 ps at worst on
+       the final layout) and sign-off ``clocks``
    * - C5
      - Hold takes 16,132 of 101,356 cells, 9,167 of them on scan inputs.
      - minor
      - Scan chains stitched again in leaf order after the tree, delay cells
        in hold repair, hold repaired after routing from extracted
        parasitics, 100 ps of SRAM clock lead.
-     - ``make hold-cells``, and sign-off ``slack`` at SS and FF in both
-       modes
+     - ``make hold-cells`` (3,271 hold cells on the final layout), and
+       sign-off ``slack`` at SS and FF in both modes

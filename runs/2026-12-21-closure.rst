@@ -229,3 +229,80 @@ and passed 28 checks, DRC (0 markers judged), electrical and clocks
 (42.32 ps at TT) among them. It failed routing on one M5 spacing marker at
 the notch's south face, which the bounding-box routing of the notch let
 through; that row stands in ``signoff/pending`` with its planned fix.
+
+Notch faces, layout J
+---------------------
+
+Sign-off's router check takes the die outside the notch as an obstruction
+and holds every wire to the wide spacing from it (72 nm on M5, where any
+shape of 25 nm or more counts as wide). The router, running in the bounding
+box, saw on the pin layers only the flow's obstruction 0.1 um beyond the
+face. Three ways of telling the router about the face were tried:
+
+=============================================================  ===================  ==========================================
+notch face on the pin layers                                   router's report      sign-off routing
+=============================================================  ===================  ==========================================
+obstruction 0.1 um beyond the face (layouts D to I)            0 markers            1 M5 marker, a clock wire 30 nm short of
+                                                                                    the south face (layout I)
+obstruction at the face, cut open in front of each pin by the  5,527 markers        not run
+pin's width and the layer's spacing on either side
+every track that holds no pin blocked inside the die by a      0 markers at         passed, see below
+piece of the layer's width, 0.1 um long and 60 nm short of     routing and at the
+the face (layout J)                                            ECO
+=============================================================  ===================  ==========================================
+
+The second try closed the face to other wires but put a wide obstruction
+beside every pin: 1,032 metal spacing, end-of-line and corner spacing
+markers each on M5 and 810 each on M6, two of each a pin, and one open.
+The pieces of the third are narrow, so the pins beside them keep the plain
+spacing, and they stand clear of the pins' end-of-line keep-out. A wire of
+another net on those tracks now ends at least 0.2 um short of the face,
+since it must keep its end-to-end spacing from a piece. M5 and M6 carry
+wires across the face only, so none can reach it along the face. In the
+routed DEF of layout J, every M5 and M6 wire end within 0.2 um of a notch
+face belongs to the net of the pin there (a scratch script over the DEF's
+routing points, not committed).
+
+Layout J is the flow of layout I with these pieces (``flow/pins.tcl``,
+commit be2275c) and the same netlist. The pieces come in at pin placement,
+so every later stage changed. It was made with ``make pnr-gds views
+electrical-gate clock-report hold-cells`` at the default thread counts, and
+the first invocation of the whole run from a fresh clone rebuilt it with the
+same DEF (SHA-256 305a9c8a7876).
+
+========================================  ==============================  ==============================
+figure (flow's extraction)                layout I                        layout J (final)
+========================================  ==============================  ==============================
+setup at SS, hold at FF                   +74.8 ps, +5.3 ps               +95.6 ps, +5.0 ps
+hold cells                                4,293 (278.8 um2)               3,271 (217.2 um2)
+router markers (routing and ECO stages)   0, 0                            0, 0
+electrical gate at SS                     0 pins over any limit           0 pins over any limit
+clock slew at TT, worst                   42.99 ps (core_clk)             57.57 ps (core_clk)
+core_clk insertion, skew at SS            301.9 ps max, 31.6 ps           308.8 ps max, 43.2 ps
+lane trees insertion, skew at SS          202.9 ps max, 41.0 ps at most   203.7 ps max, 42.9 ps at most
+scan chains                               32, 360 to 794 flops            32, 360 to 794 flops, 13 to
+                                                                          40 leaf changes
+========================================  ==============================  ==============================
+
+The worst clock slew at TT sits on one leaf of the core tree,
+``clknet_leaf_58_core_clk``, a BUFx12 driving 54 registers of lane 2's
+word register in the core domain (47 of its pins read over 50 ps, and
+35 of ``clknet_leaf_27_core_clk``). It is within the 60 ps limit by
+2.4 ps. The leaves were not split, because that would mean a new layout.
+
+Hold cells of layout J by class, from ``make hold-cells`` (cells, area in
+um2):
+
+============================  ================  ================
+class                         layout I          layout J (final)
+============================  ================  ================
+scan inputs                   374 (22.7)        417 (25.4)
+SRAM inputs                   101 (5.9)         55 (3.2)
+packer (decoder inputs)       1,344 (100.7)     1,072 (83.9)
+symbol slip                   1,450 (86.4)      1,127 (66.0)
+top level                     26 (1.6)          90 (6.1)
+skew buffers                  583 (34.9)        59 (3.4)
+lane receive units            344 (21.3)        348 (21.3)
+other units and mixed         71 (5.2)          103 (7.7)
+all                           4,293 (278.8)     3,271 (217.2)
+============================  ================  ================
