@@ -37,18 +37,17 @@ command                                                 result
 ``make sim-scan``                                       SCAN PASS, 32 chains and 21,919 flops traced
 ``flow/ir_sources.py`` on ``build/pnr/5_grid.def``      265 and 257 feed points, the committed sources
 ``flow/abstract.py`` on ``build/final/lateen_bmp.def``  byte for byte the abstract of ``build/final``
-``flow/current_map.py``, ``make current-table``         not run, see below
+``make current-table``                                  11 rows of 11 tiles, 244.2 mA in all
 ======================================================  ================================================
 
 The ``-o`` options of the two reports were ``-o build/v5/10_eco.odb -o
 build/pnr/10_eco.odb -o build/final/lateen_bmp.spef``, and that of ``make
 hold-cells`` was ``-o build/final/lateen_bmp.def``. The hold-cell counts
 and the abstract are the same as those that the layout flow wrote. The
-current map and its table were not made again, because they rest on
-sign-off's power per instance and the whole sign-off run of this layout was
-still in progress. The current table, the IR drop and the power of the
-notes are therefore still those of the partial sign-off run on the layout
-of commit 91bda73 (244.6 mA in all). The clock report gave the same output
+current map is the one that ``make signoff`` wrote at the end of the whole
+run of commit cc6386e (run record Whole sign-off run of the final layout),
+from that run's power per instance. It was copied into ``build/final`` and
+``make current-table`` was run on it. The clock report gave the same output
 as the one that the layout flow wrote into ``build/pnr`` after its final
 stage:
 
@@ -122,15 +121,10 @@ routed:
 The decoder stand-in in that folder is byte for byte the one that
 ``flow/standin_decoder.py`` writes from the abstract of ``build/final``.
 
-The power and IR figures of the notes were read for the layout of commit
-91bda73 and not again. The partial run had not written its ``report.json``
-then, although its log showed power and ir passed. The drop of each rail
-is that of the rail's own log (``build/signoff/onlyI/ir/{VDD,VSS}.log``),
-the worst instance is the lowest (VDD) or highest (VSS) voltage of its
-``.voltage.csv``, and the power is the current map's total at 0.7 V, with
-the leakage summed from the power per instance
-(``build/signoff/onlyI/power/instances.tsv``). The breakdown of the power
-by group was not read.
+The power and IR figures of the notes are those of the whole run's
+``report.json``: the items of ``ir`` (drop, worst instance and its place
+for each rail) and the figures ``power_mw``, ``macro_power_mw`` and
+``leakage_power_mw``.
 
 Checks on bad inputs
 --------------------
@@ -149,7 +143,4 @@ layout (``-o`` for the routed database, DEF and SPEF) found all 2,001 ports
 with their arcs in the three models, and passed at SS and at FF within its
 tolerance of 3.0 ps and half the driving cell's delays at the pins. As on
 the layout before, scan ports that shift mode alone times are not timed
-flat and are listed so in its output. The IR drop, the power and the current table were not refreshed
-and wait for the whole sign-off run of this layout. The worst setup and
-hold slacks are left to the run record Whole sign-off run from a fresh
-clone, which was being made at the same time.
+flat and are listed so in its output.
