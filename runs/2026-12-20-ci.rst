@@ -51,3 +51,10 @@ record on main), with an empty ``HOME``, passed 9 of 9 in 25 minutes:
 bench 196 s (design 14 of 14, bench 18 of 18), mutants 392 s, coverage
 225 s, synth 33 s, place 46 s, pnr-gate 6 s, equiv-placed 26 s
 (equivalent), early 458 s, check-floorplan 6 s (34 of 34).
+
+``.ci/run`` on a clean clone of commit b1d9e9e (the record of the whole run
+of the final layout), with an empty ``HOME`` and at low priority beside the
+release run, passed 9 of 9 in 30 minutes: bench 241 s, mutants 472 s,
+coverage 271 s, synth 38 s, place 53 s, pnr-gate 6 s, equiv-placed 29 s,
+early 672 s, check-floorplan 6 s (34 of 34). The place stage there
+includes the blocked notch tracks.
