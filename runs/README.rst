@@ -28,10 +28,12 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-21  6      routed, ECO    +80.7 ps (S)   0          +4.3 ps (S)  0         0 (1 S)     14,765 (S)  2026-12-21-signoff-fresh.rst
 2026-12-21  6      routed         not kept       not kept   not kept     not kept  5,527 (F)   not kept    2026-12-21-closure.rst (notch)
 2026-12-21  6      routed, ECO    +95.6 ps       0          +5.0 ps      190 (A)   0           not kept    2026-12-21-closure.rst (J)
+2026-12-21  6      routed, ECO    +105.2 ps (S)  0          +4.0 ps (S)  190 (A)   0 (0 S)     14,727 (S)  2026-12-21-signoff-final.rst
+2026-12-21  6      routed, ECO    +105.2 ps (S)  0          +4.0 ps (S)  190 (A)   0 (0 S)     14,727 (S)  2026-12-21-release.rst
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
-their hold figures come before any hold repair. (S) sign-off's figure; (1 S) one marker of sign-off's router check. (A) gcell edges over the global router's adjusted capacity (0.25 off M2 to M5, 0.15 off M6 and M7), all
+their hold figures come before any hold repair. (S) sign-off's figure; (1 S) one marker of sign-off's router check, (0 S) none. (A) gcell edges over the global router's adjusted capacity (0.25 off M2 to M5, 0.15 off M6 and M7), all
 with free tracks. (F) markers between the notch pins and an obstruction that closed the
 face beside them; the ECO stage then stopped on one open net. (N) every marker lies between a pin on a notch face
 and the notch, which the router counts as an obstruction; none is between

@@ -1,0 +1,109 @@
+Lateen-BMP release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the ``lateen_bmp`` block of commit 6d3e8d1: the RTL frozen at
+commit 8b8316f with the occupancy warning taken on the core side (design
+review S5), and its final layout, layout J of the run record Closure by
+violation class. Every view below is rebuilt from that commit by ``make
+views``, and ``make signoff`` rebuilds the layout and signs it off.
+
+The release run, ``signoff run signoff/lateen_bmp.toml --release`` by way
+of ``make signoff`` in a clean clone of commit 6d3e8d1 into an empty build
+folder, ended SIGNOFF PASS with 30 checks passed and nothing open, and its
+19 recorded figures equal those of ``runs/signoff.csv`` (run record Release
+run of 1.0). The own checks of ``make signoff`` passed in the same run.
+The whole run of commit cc6386e with ``--record`` had ended SIGNOFF PASS on
+the same layout (run record Whole sign-off run of the final layout).
+
+The block is one client port of the transport processor's 400GbE-to-ODUflex
+mapper. The integration notes give its pins, clocks, budgets, power, scan
+test and reset order for the top, and the Lateen-BMP interface its ports and
+registers.
+
+Views
+~~~~~
+
+The small views are committed in ``views/``, and sign-off shows that they
+equal the ones that it rebuilds (``[[rebuilt]]``, 6 of 6). The large views
+are written by ``make views`` into ``build/final/`` and are not committed.
+Their SHA-256 below is that of the release run's build from a clean clone,
+which the working checkout's build of commit 9a416c8 repeats byte for byte.
+
+==================  ================================  ===========  ================================================================
+view                file                              bytes        SHA-256
+==================  ================================  ===========  ================================================================
+Liberty, SS         ``views/lateen_bmp_slow.lib``     4,967,147    5c4deefc8e1035cea4701831a144aa5e1291500db9ab8c075579b4b8c7364569
+Liberty, TT         ``views/lateen_bmp_typical.lib``  4,900,115    c4665f6f73308fd4c723c93b82ecde45331ea79d6de50240591ce6e677d1ca5e
+Liberty, FF         ``views/lateen_bmp_fast.lib``     4,911,581    aaa67a8a280bf3fc74ab7513bf2c95d1300673a870ccb0343e4be63e8731ed50
+abstract LEF        ``views/lateen_bmp.lef``          322,572      dc9e7cbfa8b16dcd3a15e9653df51fb9c0787b5da81dccf14e31c1c446e39b92
+constraints, func   ``views/lateen_bmp_func.sdc``     18,840       59e422092584daae4b5a815230e973b611bcf2f916a4e60a73fadeaf23fd24ed
+constraints, shift  ``views/lateen_bmp_shift.sdc``    17,965       f1c888eaf9f363c1721ed789b5dd1458ea2b2eecfe694870efc5ee45e63578a5
+routed netlist      ``build/final/lateen_bmp.v``      14,948,685   55edd5afca95b98899a7151274f47b14420c82c549c4f3cddc0c1145b16c9f37
+parasitics (SPEF)   ``build/final/lateen_bmp.spef``   133,918,728  fb2f6abb0c73b0dcf97c4bc9e44ef11cbf0930e2d5d51338d880cdc2637eac14
+routed DEF          ``build/final/lateen_bmp.def``    187,888,678  305a9c8a78766bdebfa2d4acc1aba81c1ebb4417b160ac90f3ca1b7ef299410f
+GDS                 ``build/final/lateen_bmp.gds``    192,854,268  54ef710a7b5109e8e9c5010772ae4bf2296ada02c64d45fa8f45d0fe75911509
+==================  ================================  ===========  ================================================================
+
+The Liberty models are written from the routed block with its extracted
+parasitics in the functional mode, one corner in a session, from
+constraints that set no driving cell. The SPEF is one extraction with the
+kit's extraction rules, which describe a single corner, so the same SPEF
+serves SS, TT and FF. Sign-off's own extraction gives the same wire
+capacitance at all three corners (138.48 pF). The GDS leaves the
+SRAM cells empty, because the kit has no layout for them.
+
+Figures
+~~~~~~~
+
+Sign-off's figures are those of the whole run of commit cc6386e (run
+record Whole sign-off run of the final layout), which the release run
+compares its own with. Commit 6d3e8d1 differs from cc6386e only in records
+and documents.
+
+==================================  ===================  =================================
+target                              limit                release 1.0
+==================================  ===================  =================================
+throughput                          >= 377.9 bits/cycle  377.94
+setup at SS                         >= 0                 +105.2 ps func, +147.1 ps shift
+hold at FF                          >= 0                 +4.0 ps func, +4.0 ps shift
+clock slew at registers, TT         <= 60 ps             56.68 ps
+clock insertion, skew (SS)          <= 350 ps, 80 ps     308.8 ps, 43.2 ps (``core_clk``)
+static IR drop per rail             <= 3%                1.25% (VSS), 1.07% (VDD)
+power in the workload, TT           estimate             170.9 mW, 125.0 mW of it the SRAMs
+die area                            <= 74,661 um2        74,660 um2
+cells                               <= 104,000           88,681 placed, 76,564 synthesized
+DRC, LVS, routing, electrical       clean                pass
+mutants caught                      26 of 30, 14 of 20   29 of 30, 19 of 20
+lines and branches covered          >= 90%               100%, 100%
+==================================  ===================  =================================
+
+The clock insertion and skew are those of ``make clock-report`` on the same
+layout. The hand-off checks on the views passed on this layout: ``make
+liberty-check`` at SS and FF, ``make top-trial`` and ``make
+top-trial-flips`` with no router marker in a single block, a column of four
+and the mirrored placements (run record Integration figures of the final
+layout).
+
+Open items
+~~~~~~~~~~
+
+- The SRAM views are typical only and the SRAMs have no layout, so SRAM
+  timing, power and the IR drop are estimates, and the GDS checks stop at
+  the SRAM pins.
+- The block has 32 scan chains of at most 794 flops where the plan has
+  twenty, and is 1.45 times the plan's 52,000 cells, so its outline is
+  larger than the plan's 250 um.
+- Hold takes 3,271 cells (217.2 um2). Most delay the symbol slip's short
+  paths and the packer's decoded-block inputs. Useful skew was not tried.
+- The clock slew at TT is within 3.3 ps of its limit, on one leaf of the
+  ``core_clk`` tree.
+- Two mutants in the skew buffers survive the bench.
+- Three bench runs fail with a synchronizer model that takes changes late
+  within the crossing bound, because the bench expects the lane's reset
+  status at a fixed core edge. A bench change is proposed and not applied
+  (run record Lane reset runs with the late synchronizer model).
+- The kit has Verilog models of its R cells only, so the netlist
+  simulations use renamed copies for the L and SL cells.
