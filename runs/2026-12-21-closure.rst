@@ -233,9 +233,11 @@ through; that row stands in ``signoff/pending`` with its planned fix.
 Notch faces, layout J
 ---------------------
 
-Sign-off's router check takes the die outside the notch as an obstruction
-and holds every wire to the wide spacing from it (72 nm on M5, where any
-shape of 25 nm or more counts as wide). The router, running in the bounding
+Sign-off's router check takes the die outside the notch as an obstruction.
+On layout I it marked an M5 wire 30 nm from the face, which is beyond M5's
+plain spacing of 24 nm and within its spacing to a wide shape (72 nm, for
+shapes of 25 nm or more), so the checker holds wires to the face as to a
+wide shape. The router, running in the bounding
 box, saw on the pin layers only the flow's obstruction 0.1 um beyond the
 face. Three ways of telling the router about the face were tried:
 
@@ -246,8 +248,8 @@ obstruction 0.1 um beyond the face (layouts D to I)            0 markers        
                                                                                     the south face (layout I)
 obstruction at the face, cut open in front of each pin by the  5,527 markers        not run
 pin's width and the layer's spacing on either side
-every track that holds no pin blocked inside the die by a      0 markers at         passed, see below
-piece of the layer's width, 0.1 um long and 60 nm short of     routing and at the
+every track that holds no pin blocked inside the die by a      0 markers at         passed, 0 violations (record "Whole
+piece of the layer's width, 0.1 um long and 60 nm short of     routing and at the   sign-off run of the final layout")
 the face (layout J)                                            ECO
 =============================================================  ===================  ==========================================
 
