@@ -15,7 +15,7 @@ sim_run = run() { log=$$1; shift; $(POPPY) "$$@" +period_ns=$(SIM_PERIOD) > $$lo
   if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "  pass"; \
   else grep -m 2 -i "error\|fail" $$log; echo "  fail, see $$log"; return 1; fi; }
 
-.PHONY: sim sim-depth sim-long sim-unit sim-occupancy
+.PHONY: sim sim-depth sim-long sim-unit sim-occupancy sim-random-sync
 
 sim:
 	@mkdir -p $(SIM_DIR)/bench
@@ -62,6 +62,22 @@ sim-occupancy:
 	echo "depth 6, each lane 0.5% fast into overflow"; \
 	run $(SIM_DIR)/occupancy/overflow.log $$top --seed $$seed +test=occupancy_overflow || status=1; \
 	exit $$status
+
+# every bench run with synchronizers that capture late at random, three seeds;
+# drift is cut to 40,000 cycles, where lanes 50 ppm fast have gained two words
+# of the three that the specification's depth derivation allows at depth 6
+SIM_RANDOM_SYNC_SEEDS ?= 1 2 3
+sim-random-sync:
+	@$(sim_run); status=0; \
+	for seed in $(SIM_RANDOM_SYNC_SEEDS); do \
+	  mkdir -p $(SIM_DIR)/random-sync/seed$$seed; \
+	  for name in $(SIM_BENCH_RUNS); do \
+	    extra=""; if [ $$name = drift ]; then extra=+cycles=40000; fi; \
+	    echo "seed $$seed, $$name"; \
+	    run $(SIM_DIR)/random-sync/seed$$seed/$$name.log -D RANDOM_SYNC $(SIM_RANDOM_SYNC_SOURCES) tb/lateen_bmp_tb.sv \
+	      --top lateen_bmp_tb --seed $$seed +test=$$name $$extra +watchdog_us=2000 || status=1; \
+	  done; \
+	done; exit $$status
 
 # unit tests end with $fatal on a failure
 sim-unit:
