@@ -93,8 +93,8 @@ the latest crossing that the bound allows. The testbench description
 runs these tests with the late model would pass ``RANDOM_SYNC`` and a longer
 watchdog for reset_lane_long.
 
-The change was tried on copies of the bench files. The repository was not
-changed.
+The change was first tried on copies of the bench files; section Fix
+applied gives the committed version.
 
 ==================  ===============  ===========  ===========  ===============
 run                 synchronizer     bench        result       late turns
@@ -126,3 +126,42 @@ then one on time at seed 1, one late then one on time at seed 2). This
 suggests that every instance of the model draws the same random sequence,
 which correlates its choices across bits and lanes. That was not
 investigated.
+
+Fix applied
+-----------
+
+Commit 0ce3ca6 applies the fix to the bench, with two differences from the
+copies above. The extra wait before the first LOCK read of skew_shuffle acts
+only with ``RANDOM_SYNC`` defined, so that with the plain synchronizer the
+run reads at the edge that the fixed latency gives. And each instance of the
+model now draws from a stream of its own, seeded from its hierarchical name
+(a 32-bit FNV-1a hash) and the simulator's seed, through ``$random`` on a
+seed variable of its own. A four-instance probe with one shared input then
+took 11, 13, 9 and 8 changes late in 20, where the instances had agreed
+before. Commit a2b545b adds ``make sim-random-sync``, which runs all eleven
+sign-off runs of the bench with the model and ``RANDOM_SYNC`` at simulator
+seeds 1, 2 and 3, drift cut to 40,000 cycles (see Cause: a late synchronizer
+after the third word of gain loses a word, as the specification expects,
+and 60,000 cycles reach it).
+
+===========================================  ==========================================
+run                                          result
+===========================================  ==========================================
+``make sim-random-sync``, bench of 0ce3ca6   33 of 33 pass
+the same, bench of 483df44, seeds 1 and 2    19 of 22 pass: reset_lane (seed 1),
+                                             reset_lane_long and skew_shuffle (seed 2)
+                                             fail as in section Cause
+``make sim``, bench of 0ce3ca6 and 483df44   11 of 11 pass, and each run's log is
+                                             byte-identical between the two benches
+``make sim-occupancy``, new model            7 of 7 pass; the overflow run's table in
+                                             the testbench description is unchanged
+``make sim-occupancy``, three changed        each fails as the testbench description
+``lane_rx`` copies, new model                says (threshold one lower, warning at the
+                                             overflow condition, warning never raised)
+===========================================  ==========================================
+
+In ``make sim-random-sync`` the reset lane's status was taken late in 2, 5
+and 8 turns of reset_lane at seeds 1, 2 and 3, and in as many of
+reset_lane_long, and each such turn was made again.
+drift gained 8 lane words in 40,000 cycles at each seed, with the phase
+word within 26 bits of the elastic gain.
