@@ -94,7 +94,7 @@ set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set droute_seed 1
 
 # ECO on the routed database
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # final views
 # M8 and M9 carry only the top's grid, but the platform gives them no resistance
