@@ -1,33 +1,33 @@
 # func mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.func.sdc
-# layout 10_eco.odb d0d4b04d7ddd, lateen_bmp.spef fb2f6abb0c73, lateen_bmp.v 55edd5afca95
+# layout 10_eco.odb f6b4754cba99, lateen_bmp.spef 4676237c206e, lateen_bmp.v e5f517317f27
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    156.030  142.170  169.884  u_rx0.slot[2].word[39]$_DFF_P_/CLK
-#   SS     rx_clk1    192.324  176.186  207.215  u_rx1.slot[0].word[38]$_DFF_P_/CLK
-#   SS     rx_clk2    166.606  154.366  178.855  u_rx2.write_select[0]$_DFFE_PP_/CLK
-#   SS     rx_clk3    186.490  170.838  202.127  u_rx3.slot[2].word[92]$_DFF_P_/CLK
-#   SS     core_clk   283.021  261.117  304.927  u_deskew.check_early[1]$_DFF_P_/CLK
-#   TT     rx_clk0    113.199  103.483  122.888  u_rx0.slot[2].word[91]$_DFF_P_/CLK
-#   TT     rx_clk1    143.862  132.230  155.459  u_rx1.slot[0].word[8]$_DFF_P_/CLK
-#   TT     rx_clk2    122.469  112.132  132.819  u_rx2.slot[4].word[26]$_DFF_P_/CLK
-#   TT     rx_clk3    135.063  124.287  145.839  u_rx3.slot[4].word[70]$_DFF_P_/CLK
-#   TT     core_clk   220.955  204.198  237.714  u_slip.stream[13].word_high[47]$_DFF_P_/CLK
-#   FF     rx_clk0     91.053   83.419   98.699  u_rx0.slot[3].word[66]$_DFF_P_/CLK
-#   FF     rx_clk1    118.478  109.148  127.789  u_rx1.slot[1].word[49]$_DFF_P_/CLK
-#   FF     rx_clk2     99.847   91.862  107.833  u_rx2.slot[5].word[19]$_DFF_P_/CLK
-#   FF     rx_clk3    108.858  100.215  117.511  u_rx3.slot[3].word[49]$_DFF_P_/CLK
-#   FF     core_clk   187.967  174.324  201.604  u_bbuf.g_bank[0].tail[415]$_DFF_P_/CLK
+#   SS     rx_clk0    156.059  142.415  169.705  u_rx0.slot[0].word[52]$_DFF_P_/CLK
+#   SS     rx_clk1    192.325  176.186  207.215  u_rx1.slot[0].word[38]$_DFF_P_/CLK
+#   SS     rx_clk2    166.608  154.366  178.855  u_rx2.write_select[0]$_DFFE_PP_/CLK
+#   SS     rx_clk3    186.493  170.838  202.127  u_rx3.slot[2].word[92]$_DFF_P_/CLK
+#   SS     core_clk   283.026  260.895  305.157  u_bbuf.g_bank[0].tail[417]$_DFF_P_/CLK
+#   TT     rx_clk0    113.216  103.424  123.009  u_rx0.slot[0].word[43]$_DFF_P_/CLK
+#   TT     rx_clk1    143.863  132.230  155.459  u_rx1.slot[0].word[8]$_DFF_P_/CLK
+#   TT     rx_clk2    122.470  112.110  132.845  u_rx2.slot[2].word[34]$_DFF_P_/CLK
+#   TT     rx_clk3    135.065  125.384  144.744  u_rx3.input_data[85]$_DFF_P_/CLK
+#   TT     core_clk   220.958  204.020  237.898  u_skew3.g_stream[3].hold[33]$_DFF_P_/CLK
+#   FF     rx_clk0     91.065   83.507   98.638  u_rx0.slot[0].word[89]$_DFF_P_/CLK
+#   FF     rx_clk1    118.479  109.142  127.805  u_rx1.slot[5].word[47]$_DFF_P_/CLK
+#   FF     rx_clk2     99.848   91.862  107.833  u_rx2.slot[5].word[19]$_DFF_P_/CLK
+#   FF     rx_clk3    108.860  100.221  117.518  u_rx3.slot[3].word[49]$_DFF_P_/CLK
+#   FF     core_clk   187.969  174.485  201.455  u_bbuf.g_bank[1].head[20]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {142.170 169.884} rx_clk1 {176.186 207.215} rx_clk2 {154.366 178.855} rx_clk3 {170.838 202.127} core_clk {261.117 304.927}}
-  TT {rx_clk0 {103.483 122.888} rx_clk1 {132.230 155.459} rx_clk2 {112.132 132.819} rx_clk3 {124.287 145.839} core_clk {204.198 237.714}}
-  FF {rx_clk0 {83.419 98.699} rx_clk1 {109.148 127.789} rx_clk2 {91.862 107.833} rx_clk3 {100.215 117.511} core_clk {174.324 201.604}}
+  SS {rx_clk0 {142.415 169.705} rx_clk1 {176.186 207.215} rx_clk2 {154.366 178.855} rx_clk3 {170.838 202.127} core_clk {260.895 305.157}}
+  TT {rx_clk0 {103.424 123.009} rx_clk1 {132.230 155.459} rx_clk2 {112.110 132.845} rx_clk3 {125.384 144.744} core_clk {204.020 237.898}}
+  FF {rx_clk0 {83.507 98.638} rx_clk1 {109.142 127.805} rx_clk2 {91.862 107.833} rx_clk3 {100.221 117.518} core_clk {174.485 201.455}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
