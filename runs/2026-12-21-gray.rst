@@ -53,3 +53,8 @@ pointers that remain took up to 125.7 ps on layout C, against 127.6 ps on
 the final layout. None of these paths leaves the block, so the top adds
 nothing to them. The report was not run at the typical corner, which the
 flow's corners do not include.
+
+The own checks of the whole run of commit b8cf49f, whose routed hold ECO
+works to a margin of 10 ps (record "Whole sign-off run with the 10 ps hold
+ECO margin"), ran ``make gray-report`` on that layout and printed the same
+table, figure for figure.
