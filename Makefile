@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
 
-.PHONY: pictures all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map pin-table pin-table-check current-table cases clean
+.PHONY: pictures all test bench mutants coverage early check-floorplan signoff own-checks vt-share ir-sources current-map pin-table pin-table-check current-table liberty-table cases clean
 
 all: place
 
@@ -79,6 +79,10 @@ pin-table-check:
 
 current-table:
 	python3 flow/current_table.py --map $(FINAL_DIR)/lateen_bmp.current.txt --out $(CURRENT_TABLE)
+
+# the integration notes' tables of the committed Liberty models
+liberty-table:
+	python3 flow/liberty_table.py views
 
 # hold cells by the endpoints they delay
 .PHONY: hold-cells

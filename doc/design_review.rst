@@ -203,5 +203,6 @@ bench, and make targets of the project).
      - Scan chains stitched again in leaf order after the tree, delay cells
        in hold repair, hold repaired after routing from extracted
        parasitics, 100 ps of SRAM clock lead.
-     - ``make hold-cells`` (3,271 hold cells on the final layout), and
+     - ``make hold-cells`` (4,389 hold cells on the final layout with the
+       10 ps hold ECO margin, 3,271 in release 1.0), and
        sign-off ``slack`` at SS and FF in both modes
