@@ -276,11 +276,23 @@ listed.
       0.0094  u_rx2      rx_clk2      u_rx2.input_data[60]$_DFF_P_
    (25 paths in the report, 10 endpoints listed)
 
+Hand-off checks
+---------------
+
+These were run on the working build of the same layout (commit 0a088f8 and
+the commits after it, DEF 9e51fb8d83f0), not in the clean clone:
+
+==================================  ==============================================================
+command                             result
+==================================  ==============================================================
+``make liberty-check``              SS: pass, FF: pass
+``make top-trial top-trial-flips``  single, column, paired and square placements: PASS, 0 router
+                                    markers, overlap check pass (21 s)
+``make pin-table-check``            the committed pin table matches the DEF
+``make hold-cells``                 4,389 hold cells, 282.3 um2
+==================================  ==============================================================
+
 What was not run
 ----------------
 
-The release run is recorded apart. The top trial was not run again: the
-abstract LEF differs from that of the earlier layout only in its header
-line, which names the DEF. ``make liberty-check`` was run on the working
-build of the same layout (commit 0a088f8, DEF 9e51fb8d83f0), and passed at
-SS and FF.
+The release run is recorded apart.
