@@ -58,3 +58,11 @@ release run, passed 9 of 9 in 30 minutes: bench 241 s, mutants 472 s,
 coverage 271 s, synth 38 s, place 53 s, pnr-gate 6 s, equiv-placed 29 s,
 early 672 s, check-floorplan 6 s (34 of 34). The place stage there
 includes the blocked notch tracks.
+
+``.ci/run`` on a clean clone of commit 9d99d37, which adds ``make
+sim-random-sync`` to the list, with an empty ``HOME`` and a bare
+environment, at low priority beside the release run of commit f169064,
+passed 10 of 10 in 47 minutes: bench 323 s (design 14 of 14, bench 18 of
+18), sim-random-sync 247 s (33 of 33), mutants 636 s, coverage 482 s,
+synth 61 s, place 135 s, pnr-gate 7 s, equiv-placed 34 s, early 871 s,
+check-floorplan 29 s.
