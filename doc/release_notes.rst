@@ -1,6 +1,101 @@
 Lateen-BMP release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the ``lateen_bmp`` block of commit f169064. It is release
+1.0 with the routed hold ECO's margin raised from 5 to 10 ps, so that hold
+at FF reads +7.9 ps where it read +4.0 ps, because flat timing of a top
+reads hold inside a block some picoseconds worse than the block alone. The
+RTL, the clock trees, placement and routing up to the ECO are those of 1.0.
+The bench of 1.1 also allows for a lane's reset status taken one edge late
+when it is built with ``RANDOM_SYNC`` and the late synchronizer model, and
+``make sim-random-sync`` runs every sign-off run so at three seeds (run
+record Lane reset runs with the late synchronizer model, section Fix
+applied). Every view below is rebuilt from that commit by ``make views``.
+
+The release run, ``signoff run signoff/lateen_bmp.toml --release`` by way
+of ``make signoff`` in a clean clone of commit f169064 into an empty build
+folder, ended SIGNOFF PASS with 30 checks passed and nothing open, and its
+recorded figures equal those of ``runs/signoff.csv`` (run record Release
+run of 1.1). The own checks of ``make signoff`` passed in the same run. The
+whole run of commit b8cf49f with ``--record`` had ended SIGNOFF PASS on the
+same layout (run record Whole sign-off run with the 10 ps hold ECO margin).
+
+Views
+~~~~~
+
+The small views are committed in ``views/`` and sign-off shows that they
+equal the ones that it rebuilds (``[[rebuilt]]``, 6 of 6). The SHA-256 of
+the large views below is that of the release run's build, which the whole
+run's build and the working build of the same layout repeat byte for byte.
+
+==================  ================================  ===========  ================================================================
+view                file                              bytes        SHA-256
+==================  ================================  ===========  ================================================================
+Liberty, SS         ``views/lateen_bmp_slow.lib``     4,958,610    a7f46809d8fbbee47900a9a4c54e16555690b67499e08598e6f58159205b707b
+Liberty, TT         ``views/lateen_bmp_typical.lib``  4,886,159    e133d36ba3228bb0b2623cd902428d98c4c22c3ec1139f8cd9f2dcdfbc5694fc
+Liberty, FF         ``views/lateen_bmp_fast.lib``     4,898,249    c63c12209f0f5101ff8023617d6e377d2c3460b092182057c0de5c5ca7d44331
+abstract LEF        ``views/lateen_bmp.lef``          322,572      400af463e510a34e1fb3b2351cc0dd3cd7d152380138530d5eb204d9c58660b3
+constraints, func   ``views/lateen_bmp_func.sdc``     18,837       025d1c1e880807bdefdf051344743b3294fdc4fdc77b943b57d66ca45cdf2fb9
+constraints, shift  ``views/lateen_bmp_shift.sdc``    17,962       6a696abbfa57a195105c012d41fd6c5c6b2fcf509fbff28b3132fb20477c265f
+routed netlist      ``build/final/lateen_bmp.v``      15,039,270   e5f517317f27a23c143c0b0b4fa9be1053ded441b9e30d0dc5b1eb3c0f9d6737
+parasitics (SPEF)   ``build/final/lateen_bmp.spef``   134,310,711  4676237c206e012ca9c79ccb7905c3deb45b475fc0cf93d24d158b7f2beccf40
+routed DEF          ``build/final/lateen_bmp.def``    188,214,102  9e51fb8d83f030a6b81a57b7a21d3de7794975385dfda0bff8b543ef17a30b54
+GDS                 ``build/final/lateen_bmp.gds``    193,220,290  9af6a822fcad719f6d82c7a86e2d4b4c35863115d2c8881e03493eee40f48e1a
+==================  ================================  ===========  ================================================================
+
+Figures
+~~~~~~~
+
+Sign-off's figures are those of the whole run of commit b8cf49f, which the
+release run compares its own with. Commit f169064 differs from b8cf49f only
+in ``runs/signoff.csv``.
+
+==================================  ===================  =================================
+target                              limit                release 1.1
+==================================  ===================  =================================
+throughput                          >= 377.9 bits/cycle  377.94
+setup at SS                         >= 0                 +105.2 ps func, +147.1 ps shift
+hold at FF                          >= 0                 +7.9 ps func, +7.9 ps shift
+clock slew at registers, TT         <= 60 ps             56.68 ps
+clock insertion, skew (SS)          <= 350 ps, 80 ps     308.8 ps, 43.2 ps (``core_clk``)
+static IR drop per rail             <= 3%                1.25% (VSS), 1.07% (VDD)
+power in the workload, TT           estimate             171.0 mW, 125.0 mW of it the SRAMs
+die area                            <= 74,661 um2        74,660 um2
+cells                               <= 104,000           89,799 placed, 76,564 synthesized
+DRC, LVS, routing, electrical       clean                pass
+mutants caught                      26 of 30, 14 of 20   29 of 30, 19 of 20
+lines and branches covered          >= 90%               100%, 100%
+==================================  ===================  =================================
+
+The hand-off checks on the views passed on this layout: ``make
+liberty-check`` at SS and FF, and ``make top-trial`` and ``make
+top-trial-flips`` with no router marker in a single block, a column of four
+and the mirrored placements (run record Whole sign-off run with the 10 ps
+hold ECO margin, section Hand-off checks). The hold cells of the ECO moved
+the lane inputs' setup checks in the Liberty models at SS from 117.8 ps to
+147.8 ps (integration notes, section Timing).
+
+Open items
+~~~~~~~~~~
+
+- The SRAM views are typical only and the SRAMs have no layout, so SRAM
+  timing, power and the IR drop are estimates, and the GDS checks stop at
+  the SRAM pins.
+- The block has 32 scan chains of at most 794 flops where the plan has
+  twenty, and is 1.45 times the plan's 52,000 cells, so its outline is
+  larger than the plan's 250 um.
+- Hold takes 4,389 cells (282.3 um2). Most delay the symbol slip's short
+  paths and the packer's decoded-block inputs. Useful skew was not tried.
+- The clock slew at TT is within 3.3 ps of its limit, on one leaf of the
+  ``core_clk`` tree.
+- Two mutants in the skew buffers survive the bench of 1.1. The depth turns
+  of commit 40650db, after the release, catch survivor 23.
+- The kit has Verilog models of its R cells only, so the netlist
+  simulations use renamed copies for the L and SL cells.
+
 Release 1.0
 -----------
 
