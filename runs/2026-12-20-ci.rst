@@ -66,3 +66,10 @@ passed 10 of 10 in 47 minutes: bench 323 s (design 14 of 14, bench 18 of
 18), sim-random-sync 247 s (33 of 33), mutants 636 s, coverage 482 s,
 synth 61 s, place 135 s, pnr-gate 7 s, equiv-placed 34 s, early 871 s,
 check-floorplan 29 s.
+
+``.ci/run`` on a clean clone of commit 5755301 (release 1.1 recorded, the
+bench with the skew runs' depth turns), with an empty ``HOME`` and a bare
+environment, on an otherwise idle machine, passed 10 of 10 in 34 minutes:
+bench 299 s, sim-random-sync 249 s, mutants 574 s (survivor 96 alone),
+coverage 298 s, synth 39 s, place 61 s, pnr-gate 7 s, equiv-placed 29 s,
+early 483 s, check-floorplan 4 s (34 of 34).
