@@ -8,7 +8,9 @@ SIM_BENCH_RUNS = $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '
 SIM_DEPTHS = 4 6 8 16
 SIM_PHASES = 0.1 0.5 0.9
 SIM_RANDOM_SYNC_SOURCES = $(filter-out rtl/sync_cell.v,$(SIM_SOURCES)) tb/sync_cell_random.sv
-POPPY = poppy sim -I tb
+# SIM_THREADS pins the simulator and its build, e.g. for steps that run side by side
+SIM_THREADS ?=
+POPPY = poppy sim $(if $(SIM_THREADS),--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)) -I tb
 
 # a run passes when it prints BENCH PASS and no BENCH FAIL
 sim_run = run() { log=$$1; shift; $(POPPY) "$$@" +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
