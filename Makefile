@@ -31,16 +31,16 @@ cases:
 
 # sign-off groups that need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage
 
 early: $(PNR_PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
 
 test: bench sim-random-sync mutants coverage place pnr-gate equiv-placed early check-floorplan
 
@@ -83,6 +83,18 @@ current-table:
 # the integration notes' tables of the committed Liberty models
 liberty-table:
 	python3 flow/liberty_table.py views
+
+# the power of the last whole sign-off run by class and unit, into the manual
+POWER_TABLE = doc/power.rst
+POWER_TABLE_ARGS = --power $(BUILD)/signoff/full/power/instances.tsv --netlist $(PNR_FINAL_NETLIST) \
+  --synth $(SYNTH_DIR)/lateen_bmp.v --out $(POWER_TABLE)
+.PHONY: power-table power-table-check
+power-table:
+	python3 flow/power_table.py $(POWER_TABLE_ARGS)
+
+# the committed breakdown must match the run
+power-table-check:
+	python3 flow/power_table.py $(POWER_TABLE_ARGS) --check
 
 # hold cells by the endpoints they delay
 .PHONY: hold-cells
