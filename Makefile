@@ -87,7 +87,9 @@ liberty-table:
 # the power of the last whole sign-off run by class and unit, into the manual
 POWER_TABLE = doc/power.rst
 POWER_TABLE_ARGS = --power $(BUILD)/signoff/full/power/instances.tsv --netlist $(PNR_FINAL_NETLIST) \
-  --synth $(SYNTH_DIR)/lateen_bmp.v --out $(POWER_TABLE)
+  --synth $(SYNTH_DIR)/lateen_bmp.v --out $(POWER_TABLE) $(if $(POWER_RUN),--run "$(POWER_RUN)")
+# the run's name for the text, e.g. POWER_RUN="the whole sign-off run of commit b8cf49f"
+POWER_RUN ?=
 .PHONY: power-table power-table-check
 power-table:
 	python3 flow/power_table.py $(POWER_TABLE_ARGS)
