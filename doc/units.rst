@@ -54,6 +54,7 @@ lane_align
 =======================  ===  =====  ==================================================
 port                     dir  width  function
 =======================  ===  =====  ==================================================
+``scan_en``              in   1      clock gate test enable
 ``lane_ready``           in   1      0 clears the streams' lock and words; the bit
                                      offset is kept
 ``word_data``            in   100    from ``lane_rx``
@@ -104,6 +105,7 @@ deskew_control
 =======================  ===  =====  ==================================================
 port                     dir  width  function
 =======================  ===  =====  ==================================================
+``scan_en``              in   1      clock gate test enable
 ``lane_ready``           in   4
 ``stream_locked``        in   16
 ``stream_lane``          in   64
@@ -201,6 +203,7 @@ config_port
 =======================  ===  =====  ==================================================
 port                     dir  width  function
 =======================  ===  =====  ==================================================
+``scan_en``              in   1      clock gate test enable
 ``cfg_in_*``             in          request stream, ``cfg_in_ready`` out
 ``cfg_out_*``            out         reply stream, ``cfg_out_ready`` in
 ``aligned``, ``primed``  in   1

@@ -1,6 +1,7 @@
 module config_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [31:0] cfg_in_data,
   input  wire        cfg_in_valid,
   input  wire        cfg_in_last,
@@ -53,6 +54,10 @@ module config_port (
   reg         word_last;
   reg  [31:0] word;
   reg  [1:0]  word_count;
+  wire        header_load;
+  wire        header_clock;
+  wire        data_load;
+  wire        data_clock;
   reg  [3:0]  request_op;
   reg  [11:0] request_tag;
   reg  [3:0]  register_index;
@@ -69,6 +74,16 @@ module config_port (
   reg  [7:0]  status;
   wire        execute_write;
   wire        execute_read;
+  wire        spacing_load;
+  wire        setpoint_load;
+  wire        underflow_write;
+  wire        realign_write;
+  wire        spacing_clock;
+  wire        setpoint_clock;
+  wire        underflow_load;
+  wire        underflow_clock;
+  wire        realign_load;
+  wire        realign_clock;
   reg  [31:0] register_value;
   reg  [12:0] am_spacing_reg;
   reg  [16:0] setpoint_reg;
@@ -83,6 +98,10 @@ module config_port (
   reg         out_last;
   reg  [31:0] out_data;
   reg  [31:0] read_value;
+  wire        read_load;
+  wire        read_clock;
+  wire        reply_load;
+  wire        reply_clock;
   wire        reply_taken;
   wire        reply_done;
 
@@ -124,31 +143,11 @@ module config_port (
   always @(posedge clk) begin
     if (!rst_n) begin
       word_count <= 2'd0;
-      request_op <= 4'd0;
-      request_tag <= 12'd0;
-      register_index <= 4'd0;
-      request_write <= 1'b0;
-      request_read <= 1'b0;
-      request_address_ok <= 1'b0;
-      request_data <= 17'd0;
-      request_data_next <= 16'd0;
       request_length <= 2'd0;
       request_complete <= 1'b0;
     end else begin
       request_complete <= word_valid & word_last;
       if (word_valid) begin
-        if (word_count == 2'd0) begin
-          request_op <= word[31:28];
-          request_tag <= word[27:16];
-          register_index <= word[3:0];
-          request_write <= (word[31:28] == OP_WRITE);
-          request_read <= (word[31:28] == OP_READ);
-          request_address_ok <= (word[15:0] <= {12'd0, ADDRESS_ELASTIC_EVENTS});
-        end
-        if (word_count == 2'd1) begin
-          request_data <= word[16:0];
-          request_data_next <= (word[15:0] == 16'hFFFF) ? 16'hFFFF : word[15:0] + 16'd1;
-        end
         if (word_last) begin
           word_count <= 2'd0;
           request_length <= word_count + 2'd1;
@@ -156,6 +155,54 @@ module config_port (
           word_count <= word_count + 2'd1;
         end
       end
+    end
+  end
+
+  // request header
+  assign header_load = ~rst_n | (word_valid & (word_count == 2'd0));
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_load),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always @(posedge header_clock) begin
+    if (!rst_n) begin
+      request_op <= 4'd0;
+      request_tag <= 12'd0;
+      register_index <= 4'd0;
+      request_write <= 1'b0;
+      request_read <= 1'b0;
+      request_address_ok <= 1'b0;
+    end else begin
+      request_op <= word[31:28];
+      request_tag <= word[27:16];
+      register_index <= word[3:0];
+      request_write <= (word[31:28] == OP_WRITE);
+      request_read <= (word[31:28] == OP_READ);
+      request_address_ok <= (word[15:0] <= {12'd0, ADDRESS_ELASTIC_EVENTS});
+    end
+  end
+
+  // request data
+  assign data_load = ~rst_n | (word_valid & (word_count == 2'd1));
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (data_load),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always @(posedge data_clock) begin
+    if (!rst_n) begin
+      request_data <= 17'd0;
+      request_data_next <= 16'd0;
+    end else begin
+      request_data <= word[16:0];
+      request_data_next <= (word[15:0] == 16'hFFFF) ? 16'hFFFF : word[15:0] + 16'd1;
     end
   end
 
@@ -197,44 +244,88 @@ module config_port (
   end
 
   // control and settings
+  assign spacing_load = ~rst_n | (execute_write & (register_index == ADDRESS_AM_SPACING));
+  assign setpoint_load = ~rst_n | (execute_write & (register_index == ADDRESS_SETPOINT));
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       force_realign_reg <= 1'b0;
-      am_spacing_reg <= 13'd4096;
-      setpoint_reg <= 17'd32768;
-    end else begin
+    else
       force_realign_reg <= execute_write & (register_index == ADDRESS_CONTROL) & request_data[0];
-      if (execute_write & (register_index == ADDRESS_AM_SPACING))
-        am_spacing_reg <= request_data[12:0];
-      if (execute_write & (register_index == ADDRESS_SETPOINT))
-        setpoint_reg <= request_data[16:0];
-    end
+  end
+
+  clock_gate u_spacing_gate (
+    .clk     (clk),
+    .enable  (spacing_load),
+    .scan_en (scan_en),
+    .gclk    (spacing_clock)
+  );
+
+  always @(posedge spacing_clock) begin
+    if (!rst_n)
+      am_spacing_reg <= 13'd4096;
+    else
+      am_spacing_reg <= request_data[12:0];
+  end
+
+  clock_gate u_setpoint_gate (
+    .clk     (clk),
+    .enable  (setpoint_load),
+    .scan_en (scan_en),
+    .gclk    (setpoint_clock)
+  );
+
+  always @(posedge setpoint_clock) begin
+    if (!rst_n)
+      setpoint_reg <= 17'd32768;
+    else
+      setpoint_reg <= request_data[16:0];
   end
 
   // event counters
   // A write in the cycle of a counted event stores the written value plus one.
-  always @(posedge clk) begin
+  assign underflow_write = execute_write & (register_index == ADDRESS_UNDERFLOW_COUNT);
+  assign underflow_load = ~rst_n | underflow_write | (underflow & (underflow_count != 16'hFFFF));
+
+  clock_gate u_underflow_gate (
+    .clk     (clk),
+    .enable  (underflow_load),
+    .scan_en (scan_en),
+    .gclk    (underflow_clock)
+  );
+
+  always @(posedge underflow_clock) begin
     if (!rst_n) begin
       underflow_count <= 16'd0;
-    end else if (execute_write & (register_index == ADDRESS_UNDERFLOW_COUNT)) begin
+    end else if (underflow_write) begin
       if (underflow)
         underflow_count <= request_data_next;
       else
         underflow_count <= request_data[15:0];
-    end else if (underflow & (underflow_count != 16'hFFFF)) begin
+    end else begin
       underflow_count <= underflow_count + 16'd1;
     end
   end
 
-  always @(posedge clk) begin
+  assign realign_write = execute_write & (register_index == ADDRESS_REALIGN_COUNT);
+  assign realign_load = ~rst_n | realign_write | (realign & (realign_count != 16'hFFFF));
+
+  clock_gate u_realign_gate (
+    .clk     (clk),
+    .enable  (realign_load),
+    .scan_en (scan_en),
+    .gclk    (realign_clock)
+  );
+
+  always @(posedge realign_clock) begin
     if (!rst_n) begin
       realign_count <= 16'd0;
-    end else if (execute_write & (register_index == ADDRESS_REALIGN_COUNT)) begin
+    end else if (realign_write) begin
       if (realign)
         realign_count <= request_data_next;
       else
         realign_count <= request_data[15:0];
-    end else if (realign & (realign_count != 16'hFFFF)) begin
+    end else begin
       realign_count <= realign_count + 16'd1;
     end
   end
@@ -258,23 +349,53 @@ module config_port (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
-      out_data <= 32'd0;
-      read_value <= 32'd0;
     end else if (request_complete) begin
       out_valid <= 1'b1;
       out_last <= ~execute_read;
-      out_data <= {request_op, request_tag, 8'd0, status};
-      read_value <= register_value;
     end else if (reply_taken) begin
       if (out_last) begin
         out_valid <= 1'b0;
         out_last <= 1'b0;
-        out_data <= 32'd0;
       end else begin
         out_last <= 1'b1;
-        out_data <= read_value;
       end
     end
+  end
+
+  // reply words
+  assign read_load = ~rst_n | request_complete;
+  assign reply_load = ~rst_n | request_complete | reply_taken;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always @(posedge read_clock) begin
+    if (!rst_n)
+      read_value <= 32'd0;
+    else
+      read_value <= register_value;
+  end
+
+  clock_gate u_reply_gate (
+    .clk     (clk),
+    .enable  (reply_load),
+    .scan_en (scan_en),
+    .gclk    (reply_clock)
+  );
+
+  always @(posedge reply_clock) begin
+    if (!rst_n)
+      out_data <= 32'd0;
+    else if (request_complete)
+      out_data <= {request_op, request_tag, 8'd0, status};
+    else if (out_last)
+      out_data <= 32'd0;
+    else
+      out_data <= read_value;
   end
 
   assign cfg_in_ready = in_ready;

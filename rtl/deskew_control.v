@@ -1,6 +1,7 @@
 module deskew_control (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [3:0]  lane_ready,
   input  wire [15:0] stream_locked,
   input  wire [63:0] stream_lane,
@@ -38,6 +39,10 @@ module deskew_control (
   wire [9:0]   frame_offsets;
   wire         late_expected;
   wire         lockstep_error;
+  wire         map_load;
+  wire         map_clock;
+  wire         frame_load;
+  wire         frame_clock;
 
   reg  [1:0]   phase_q;
   reg          search_ready;
@@ -161,12 +166,21 @@ module deskew_control (
   assign realign = realign_q;
 
   // slip and lane map
-  always @(posedge clk) begin
+  assign map_load = ~rst_n | window_complete;
+
+  clock_gate u_map_gate (
+    .clk     (clk),
+    .enable  (map_load),
+    .scan_en (scan_en),
+    .gclk    (map_clock)
+  );
+
+  always @(posedge map_clock) begin
     if (!rst_n) begin
       slip_q <= 64'd0;
       lane_hi_q <= 16'd0;
       lane_owner_q <= 64'd0;
-    end else if (window_complete) begin
+    end else begin
       slip_q <= marker_pos;
       lane_hi_q <= {stream_lane[63], stream_lane[59], stream_lane[55], stream_lane[51],
                     stream_lane[47], stream_lane[43], stream_lane[39], stream_lane[35],
@@ -260,15 +274,29 @@ module deskew_control (
 
   always @(posedge clk) begin
     if (!rst_n || deskew_load_q) begin
-      frame_early <= 16'd0;
-      frame_early_offsets <= 10'd0;
       lockstep_error_q <= 1'b0;
     end else begin
       lockstep_error_q <= lockstep_error & aligned_q;
-      if (check_valid) begin
-        frame_early <= check_early;
-        frame_early_offsets <= check_early_offsets;
-      end
+    end
+  end
+
+  // early streams of the round before
+  assign frame_load = ~rst_n | deskew_load_q | check_valid;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .gclk    (frame_clock)
+  );
+
+  always @(posedge frame_clock) begin
+    if (!rst_n || deskew_load_q) begin
+      frame_early <= 16'd0;
+      frame_early_offsets <= 10'd0;
+    end else begin
+      frame_early <= check_early;
+      frame_early_offsets <= check_early_offsets;
     end
   end
 

@@ -1,6 +1,7 @@
 module lane_align (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         lane_ready,
   input  wire [99:0]  word_data,
   input  wire         word_valid,
@@ -26,6 +27,9 @@ module lane_align (
   wire [17:0]  hunt_limit;
   wire [3:0]   locked_bits;
   wire [3:0]   lost_bits;
+  wire         hunt_clear;
+  wire         hunt_load;
+  wire         hunt_clock;
 
   reg  [99:0]  previous_word;
   reg  [99:0]  aligned_word;
@@ -75,15 +79,9 @@ module lane_align (
   always @(posedge clk) begin
     if (!rst_n) begin
       bit_offset <= 4'd0;
-      hunt_count <= 18'd0;
       hunt_restart <= 1'b0;
     end else begin
       hunt_restart <= lane_ready & ~any_locked & ~hunt_restart & (hunt_count >= hunt_limit);
-      if (!lane_ready || any_locked || hunt_restart) begin
-        hunt_count <= 18'd0;
-      end else if (take_word) begin
-        hunt_count <= hunt_count + 18'd1;
-      end
       if (hunt_restart) begin
         if (bit_offset == 4'd9) begin
           bit_offset <= 4'd0;
@@ -91,6 +89,27 @@ module lane_align (
           bit_offset <= bit_offset + 4'd1;
         end
       end
+    end
+  end
+
+  // hunt count
+  // The gate skips the clear of a count that is already zero, which is the
+  // case for as long as a stream is locked.
+  assign hunt_clear = ~lane_ready | any_locked | hunt_restart;
+  assign hunt_load = ~rst_n | (hunt_clear ? (hunt_count != 18'd0) : take_word);
+
+  clock_gate u_hunt_gate (
+    .clk     (clk),
+    .enable  (hunt_load),
+    .scan_en (scan_en),
+    .gclk    (hunt_clock)
+  );
+
+  always @(posedge hunt_clock) begin
+    if (!rst_n || hunt_clear) begin
+      hunt_count <= 18'd0;
+    end else begin
+      hunt_count <= hunt_count + 18'd1;
     end
   end
 
@@ -146,6 +165,10 @@ module lane_align (
       wire         found;
       wire         expect_here;
       wire         expected_hit;
+      wire         marks_load;
+      wire         marks_clock;
+      wire         remaining_load;
+      wire         remaining_clock;
 
       reg  [139:0] symbols;
       reg  [9:0]   marks;
@@ -185,10 +208,21 @@ module lane_align (
         end
       end
 
-      always @(posedge clk) begin
+      // marks only move while one is held or found, because a word without
+      // a marker shifts zeros into zeros
+      assign marks_load = ~rst_n | (((|marks) | (|found_new)) & (restart | aligned_valid));
+
+      clock_gate u_marks_gate (
+        .clk     (clk),
+        .enable  (marks_load),
+        .scan_en (scan_en),
+        .gclk    (marks_clock)
+      );
+
+      always @(posedge marks_clock) begin
         if (!rst_n || restart) begin
           marks <= 10'd0;
-        end else if (aligned_valid) begin
+        end else begin
           marks <= next_marks;
         end
       end
@@ -222,7 +256,6 @@ module lane_align (
         if (!rst_n || !lane_ready) begin
           locked <= 1'b0;
           lane <= 4'd0;
-          remaining <= 20'd0;
           lost <= 1'b0;
         end else begin
           lost <= 1'b0;
@@ -231,19 +264,35 @@ module lane_align (
               if (found) begin
                 locked <= 1'b1;
                 lane <= found_lane;
-                remaining <= period_less_ten + {16'd0, found_position};
               end
-            end else if (expect_here) begin
-              if (expected_hit) begin
-                remaining <= period_less_ten + {16'd0, remaining[3:0]};
-              end else begin
-                locked <= 1'b0;
-                lost <= 1'b1;
-              end
-            end else begin
-              remaining <= remaining - 20'd10;
+            end else if (expect_here && !expected_hit) begin
+              locked <= 1'b0;
+              lost <= 1'b1;
             end
           end
+        end
+      end
+
+      // distance to the next marker
+      assign remaining_load = ~rst_n | ~lane_ready
+                            | (word_complete & (locked ? (~expect_here | expected_hit) : found));
+
+      clock_gate u_remaining_gate (
+        .clk     (clk),
+        .enable  (remaining_load),
+        .scan_en (scan_en),
+        .gclk    (remaining_clock)
+      );
+
+      always @(posedge remaining_clock) begin
+        if (!rst_n || !lane_ready) begin
+          remaining <= 20'd0;
+        end else if (!locked) begin
+          remaining <= period_less_ten + {16'd0, found_position};
+        end else if (expect_here) begin
+          remaining <= period_less_ten + {16'd0, remaining[3:0]};
+        end else begin
+          remaining <= remaining - 20'd10;
         end
       end
 

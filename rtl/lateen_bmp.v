@@ -122,6 +122,7 @@ module lateen_bmp #(
   lane_align u_align0 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_ready        (lane_ready[0]),
     .word_data         (word_data[0]),
     .word_valid        (word_valid[0]),
@@ -181,6 +182,7 @@ module lateen_bmp #(
   lane_align u_align1 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_ready        (lane_ready[1]),
     .word_data         (word_data[1]),
     .word_valid        (word_valid[1]),
@@ -240,6 +242,7 @@ module lateen_bmp #(
   lane_align u_align2 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_ready        (lane_ready[2]),
     .word_data         (word_data[2]),
     .word_valid        (word_valid[2]),
@@ -299,6 +302,7 @@ module lateen_bmp #(
   lane_align u_align3 (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_ready        (lane_ready[3]),
     .word_data         (word_data[3]),
     .word_valid        (word_valid[3]),
@@ -339,6 +343,7 @@ module lateen_bmp #(
   deskew_control u_deskew (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .lane_ready       (lane_ready),
     .stream_locked    (stream_locked),
     .stream_lane      (stream_lane),
@@ -438,6 +443,7 @@ module lateen_bmp #(
   config_port u_config (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_in_data      (cfg_in_data),
     .cfg_in_valid     (cfg_in_valid),
     .cfg_in_last      (cfg_in_last),

@@ -85,6 +85,12 @@ module skew_buffer (
       wire         word_marker;
       wire [3:0]   word_marker_pos;
       wire [7:0]   unread;
+      wire         write_load;
+      wire         marker_load;
+      wire         read_load;
+      wire         write_clock;
+      wire         marker_clock;
+      wire         read_clock;
 
       reg  [104:0] hold;
       reg          pending;
@@ -124,19 +130,47 @@ module skew_buffer (
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          write_addr <= 8'd0;
-          marker_addr <= 8'd0;
-          last_marker_pos <= 4'd0;
           seen <= 1'b0;
         end else begin
           seen <= commit[s] & word_marker;
-          if (commit[s]) begin
-            write_addr <= write_addr + 8'd1;
-            if (word_marker) begin
-              marker_addr <= write_addr;
-              last_marker_pos <= word_marker_pos;
-            end
-          end
+        end
+      end
+
+      // write address
+      assign write_load = ~rst_n | commit[s];
+
+      clock_gate u_write_gate (
+        .clk     (clk),
+        .enable  (write_load),
+        .scan_en (scan_en),
+        .gclk    (write_clock)
+      );
+
+      always @(posedge write_clock) begin
+        if (!rst_n) begin
+          write_addr <= 8'd0;
+        end else begin
+          write_addr <= write_addr + 8'd1;
+        end
+      end
+
+      // last marker word
+      assign marker_load = ~rst_n | (commit[s] & word_marker);
+
+      clock_gate u_marker_gate (
+        .clk     (clk),
+        .enable  (marker_load),
+        .scan_en (scan_en),
+        .gclk    (marker_clock)
+      );
+
+      always @(posedge marker_clock) begin
+        if (!rst_n) begin
+          marker_addr <= 8'd0;
+          last_marker_pos <= 4'd0;
+        end else begin
+          marker_addr <= write_addr;
+          last_marker_pos <= word_marker_pos;
         end
       end
 
@@ -147,12 +181,21 @@ module skew_buffer (
         assign read_go[s] = round_d2;
       end
 
-      always @(posedge clk) begin
+      assign read_load = ~rst_n | deskew_load | read_go[s];
+
+      clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_load),
+        .scan_en (scan_en),
+        .gclk    (read_clock)
+      );
+
+      always @(posedge read_clock) begin
         if (!rst_n) begin
           read_addr <= 8'd0;
         end else if (deskew_load) begin
           read_addr <= marker_addr;
-        end else if (read_go[s]) begin
+        end else begin
           read_addr <= read_addr + 8'd1;
         end
       end

@@ -47,6 +47,7 @@ module config_port_tb;
   config_port dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .cfg_in_data      (cfg_in_data),
     .cfg_in_valid     (cfg_in_valid),
     .cfg_in_last      (cfg_in_last),

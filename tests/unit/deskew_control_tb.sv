@@ -45,6 +45,7 @@ module deskew_control_tb;
     lane_align u_align (
       .clk               (clk),
       .rst_n             (rst_n),
+      .scan_en           (1'b0),
       .lane_ready        (lane_ready[k]),
       .word_data         (word_data[k][99:0]),
       .word_valid        (word_valid[k]),
@@ -85,6 +86,7 @@ module deskew_control_tb;
   deskew_control dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .lane_ready       (lane_ready),
     .stream_locked    (stream_locked),
     .stream_lane      (stream_lane),

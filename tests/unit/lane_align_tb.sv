@@ -22,6 +22,7 @@ module lane_align_tb;
   lane_align dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .lane_ready        (lane_ready),
     .word_data         (word_data),
     .word_valid        (word_valid),
