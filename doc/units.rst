@@ -163,6 +163,7 @@ packer
 =======================  ===  =====  ==================================================
 port                     dir  width  function
 =======================  ===  =====  ==================================================
+``scan_en``              in   1      clock gate test enable
 ``aligned``              in   1      0 drops blocks and clears the bits held
 ``dec_blk_data``         in   514    from the pins
 ``dec_blk_valid``        in   2

@@ -401,6 +401,7 @@ module lateen_bmp #(
   packer u_packer (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .aligned          (aligned),
     .dec_blk_data     (dec_blk_data),
     .dec_blk_valid    (dec_blk_valid),

@@ -1,6 +1,7 @@
 module packer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         aligned,
   input  wire [513:0] dec_blk_data,
   input  wire [1:0]   dec_blk_valid,
@@ -18,10 +19,15 @@ module packer (
   reg  [1:0]    pending_words;
   reg  [510:0]  residue;
   reg  [8:0]    residue_bits;
+  reg           coarse_held;
+  reg           residue_held;
+  reg           word0_held;
+  reg           word1_held;
 
   wire          keep;
   wire [10:0]   block_bits;
   wire [10:0]   offset_sum;
+  wire          block_live;
   wire [513:0]  live_data;
   wire [545:0]  coarse_32;
   wire [609:0]  coarse_64;
@@ -36,6 +42,10 @@ module packer (
   wire          emit_none;
   wire          emit_one;
   wire          emit_two;
+  wire          coarse_clk;
+  wire          residue_clk;
+  wire          word0_clk;
+  wire          word1_clk;
 
   assign keep = rst_n & aligned;
 
@@ -68,7 +78,8 @@ module packer (
   end
 
   // coarse rotate by multiples of 32
-  assign live_data[256:0] = block_data[256:0] & {257{keep & (block_count[0] | block_count[1])}};
+  assign block_live = keep & (block_count[0] | block_count[1]);
+  assign live_data[256:0] = block_data[256:0] & {257{block_live}};
   assign live_data[513:257] = block_data[513:257] & {257{keep & block_count[1]}};
 
   assign coarse_32 = offset[5] ? {live_data, 32'd0} : {32'd0, live_data};
@@ -76,8 +87,19 @@ module packer (
   assign coarse_128 = offset[7] ? {coarse_64, 128'd0} : {128'd0, coarse_64};
   assign coarse_256 = offset[8] ? {coarse_128, 256'd0} : {256'd0, coarse_128};
 
+  // Coarse, residue and the words have no reset and load zeros whenever they
+  // take no data. Each gate stays open while its group can hold non-zero data,
+  // so that the zeros are still loaded, and reset opens every gate because the
+  // contents at power-up are unknown.
+  clock_gate u_coarse_gate (
+    .clk     (clk),
+    .enable  (block_live | coarse_held | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (coarse_clk)
+  );
+
   // zero while idle or flushed, through live_data
-  always @(posedge clk) begin
+  always @(posedge coarse_clk) begin
     coarse <= coarse_256;
   end
 
@@ -106,15 +128,48 @@ module packer (
   assign emit_one = keep & (pending_words == 2'd1);
   assign emit_two = keep & (pending_words == 2'd2);
 
+  // groups that can hold non-zero data
   always @(posedge clk) begin
+    coarse_held <= block_live;
+    residue_held <= (emit_none & (coarse_held | residue_held)) | emit_one | emit_two;
+    word0_held <= emit_one | emit_two;
+    word1_held <= emit_two;
+  end
+
+  // with no emit the residue takes only new coarse bits
+  clock_gate u_residue_gate (
+    .clk     (clk),
+    .enable  ((emit_none & coarse_held) | (~emit_none & residue_held) | emit_one | emit_two | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (residue_clk)
+  );
+
+  clock_gate u_word0_gate (
+    .clk     (clk),
+    .enable  (emit_one | emit_two | word0_held | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (word0_clk)
+  );
+
+  clock_gate u_word1_gate (
+    .clk     (clk),
+    .enable  (emit_two | word1_held | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (word1_clk)
+  );
+
+  always @(posedge residue_clk) begin
     residue <= (window[510:0] & {511{emit_none}})
              | (window[1022:512] & {511{emit_one}})
              | {510'd0, window[1024] & emit_two};
   end
 
   // full words out
-  always @(posedge clk) begin
+  always @(posedge word0_clk) begin
     word0 <= window[511:0] & {512{emit_one | emit_two}};
+  end
+
+  always @(posedge word1_clk) begin
     word1 <= window[1023:512] & {512{emit_two}};
   end
 
