@@ -13,6 +13,7 @@ module packer_tb;
   packer dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .aligned       (aligned),
     .dec_blk_data  (dec_blk_data),
     .dec_blk_valid (dec_blk_valid),
