@@ -138,3 +138,11 @@ electrical-gate: $(PNR_DIR)/10_eco.odb $(PNR_FINAL_SPEF)
 	  sed -n '/pins over the limit/p;/electrical gate/p' $(PNR_DIR)/electrical_gate.log; exit $$status
 
 final: pnr-cts pnr-groute pnr-route pnr-finish pnr-gds clock-report electrical-gate
+
+# each endpoint that a hold cell delays, with its launch, both leaves and their skew at FF in func
+.PHONY: hold-trace
+hold-trace: $(PNR_DIR)/10_eco.odb $(PNR_FINAL_SPEF)
+	$(PNR_FINAL_ENV) TRACE_STAGE=10_eco TRACE_SPEF=$(PNR_FINAL_SPEF) TRACE_OUT=$(PNR_DIR)/hold_trace.tsv \
+	  laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(PNR_DIR)/hold_trace.log flow/hold_trace.tcl > /dev/null || \
+	  { tail -n 20 $(PNR_DIR)/hold_trace.log; exit 1; }
+	python3 flow/hold_pairs.py $(PNR_DIR)/hold_trace.tsv | tee $(PNR_DIR)/hold_pairs.txt
