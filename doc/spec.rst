@@ -323,10 +323,11 @@ Test
 Every flop except the reset synchronizers' is swapped to a scan flop after
 the floorplan and stitched by location after the first global placement.
 Chains never mix clocks and never end on a synchronizer's first stage, and
-none is longer than 900 flops at any elastic depth. The first full synthesis
-holds about 22,800 flops, 19,000 of them on ``core_clk``, so the core needs
-24 chains and each lane clock two: 32 chains in all, on ``scan_in[31:0]``
-and ``scan_out[31:0]``. Clock gates take ``scan_en`` on their test input, and
+none is longer than 900 flops at any elastic depth. The design's figure is
+32 chains of at most 900 flops, on ``scan_in[31:0]`` and ``scan_out[31:0]``:
+two for each lane clock and 24 for the core. Twenty chains, as first planned,
+hold at most 18,000 flops, and the block has 21,919 (the first full synthesis
+held about 22,800, 19,000 of them on ``core_clk``). Clock gates take ``scan_en`` on their test input, and
 the reset synchronizers pass their pins through in scan mode. The flow's
 constraints leave ``scan_en`` and ``scan_mode`` free, so that shift paths
 behind clock gates get hold repair; only the sign-off modes hold them by case
