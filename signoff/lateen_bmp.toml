@@ -70,3 +70,9 @@ built = "$final/lateen_bmp.lef"
 [[rebuilt]]
 committed = "views/lateen_bmp_*.sdc"
 built = "$final/lateen_bmp_*.sdc"
+
+# logic power at the workload, the SRAMs' estimate left out: 10% under the 46.0 mW of release 1.1
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.4
