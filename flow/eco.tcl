@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 10_droute
+load_corners 10_droute {slow fast typical}
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -12,18 +12,64 @@ foreach {layer resistance} $final_layer_rc {
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_droute.spef
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $results/10_droute.spef
 }
 
 # port budgets from the routed tree, then the loads again under the SDC's set_load
 read_timing
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $results/10_droute.spef
 }
 report_corners "routed"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# clock leaves that routing slowed past the slew aim at TT, on a larger buffer
+# The tree is built on estimated wires, and the routed leaf nets came out up to 10 ps slower.
+set block [ord::get_db_block]
+set clock_buffers [lsort -unique [concat [dict keys $eco_clock_upsize] [dict values $eco_clock_upsize]]]
+set resized {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![dict exists $eco_clock_upsize [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  # leaves only: a larger buffer higher up moves the arrival of a whole branch
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getMaster] : [continue]}}]
+  if {[llength [lmap master $loads {expr {[$master getName] in $clock_buffers ? $master : [continue]}}]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      with_output_to_variable text {report_slews -scenes typical -digits 2 $pin}
+      if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "no slew read at [get_full_name $pin]: $text"
+      }
+      set worst [expr {max($worst, $rise, $fall)}]
+    }
+  }
+  if {$worst > $eco_clock_slew} {
+    set inst [$driver getInst]
+    set larger [dict get $eco_clock_upsize [[$inst getMaster] getName]]
+    puts [format "%-32s %3d loads  slew %5.1f ps  %s to %s" [$inst getName] [$net getITermCount] $worst \
+      [[$inst getMaster] getName] $larger]
+    set cell [get_cells [$inst getName]]
+    set kept [$inst isDoNotTouch]
+    unset_dont_touch $cell
+    replace_cell $cell $larger
+    if {$kept} {
+      set_dont_touch $cell
+    }
+    lappend resized [$inst getName]
+  }
+}
+puts "clock leaves resized: [llength $resized]"
 
 # hold misses that routing left, mended in place
 # Global routing's estimate came up to 28 ps short of the extracted hold slack on a few shift paths.

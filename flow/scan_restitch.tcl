@@ -123,6 +123,52 @@ dict for {port chains} $placed {
     set chain [lindex $chains $part]
     set chain_flops [lrange $flops [expr {$total * $part / $count}] [expr {$total * ($part + 1) / $count - 1}]]
 
+    # The chain's leaves from the latest clock to the earliest, so that a shift between leaves
+    # launches no earlier than it captures and needs no hold cells. The next leaf is the nearest
+    # of those within the tolerance of both the last leaf and the latest one left.
+    set chain_leaves [dict create]
+    foreach inst $chain_flops {
+      dict lappend chain_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set pending {}
+    dict for {leaf insts} $chain_leaves {
+      set driver [driver_of [$block findNet $leaf]]
+      set time 0.0
+      if {$driver ne ""} {
+        set time [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $port fast]
+      }
+      lappend pending [list $time [flop_center [lindex $insts 0]] $insts]
+    }
+    set pending [lsort -real -decreasing -index 0 $pending]
+    set ordered {}
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend ordered $current
+    while {[llength $pending]} {
+      lassign $current time place
+      set best -1
+      set best_distance Inf
+      set index 0
+      set latest [tcl::mathfunc::max {*}[lmap entry $pending {lindex $entry 0}]]
+      foreach entry $pending {
+        if {[lindex $entry 0] <= $time + $scan_hop_tolerance && [lindex $entry 0] >= $latest - $scan_hop_tolerance} {
+          set distance [expr {abs([lindex $entry 1 0] - [lindex $place 0]) + abs([lindex $entry 1 1] - [lindex $place 1])}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        set best 0
+      }
+      set current [lindex $pending $best]
+      set pending [lreplace $pending $best $best]
+      lappend ordered $current
+    }
+    set chain_flops [concat {*}[lmap entry $ordered {lindex $entry 2}]]
+
     # no chain ends on a synchronizer's first stage
     set index [expr {[llength $chain_flops] - 1}]
     while {$index >= 0 && [string match $scan_sync_first_stage [[lindex $chain_flops $index] getName]]} {

@@ -58,8 +58,12 @@ set scan_sync_first_stage {*stage1_q*}
 set scan_chains {rx_clk0 2 rx_clk1 2 rx_clk2 2 rx_clk3 2 core_clk 24}
 set scan_max_length 900
 set scan_band 10.0
+# a shift from one leaf to another may launch this much earlier than it captures
+set scan_hop_tolerance 8.0
 
 # placement
+set reset_ports {rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n core_rst_n}
+set reset_port_buffer BUFx4f_ASAP7_75t_SL
 set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
@@ -80,6 +84,25 @@ set cts_macro_corner slow
 set cts_macro_reach 250.0
 set cts_macro_delay 40.0
 set cts_macro_tries 8
+# registers right behind the data inputs get leaves of their own, clocked early enough for hold
+set cts_port_inputs {serdes*_data* serdes*_valid dec_blk_* frm_pull cfg_in_* cfg_out_ready}
+set cts_port_levels 3
+set cts_port_cluster 20
+set cts_port_hold_margin 20
+set cts_port_max_lead 45
+# and no more than this ahead of the clock's mean arrival at FF, inside sign-off's port skew
+set cts_port_mean_lead 25
+set cts_port_delay 20.0
+set cts_port_root_fanout 8
+set cts_port_root_span 60.0
+# clock gates move by up to this much, each where the least hold delay is left to add
+set cts_gate_master ICGx*
+set cts_gate_max_lag 25
+set cts_gate_setup_margin 20
+set cts_gate_tries 3
+set cts_least_shift 3.0
+# the specification's 80 ps of skew at SS and FF, less 10 ps for routing
+set cts_skew_budget 70
 set cts_setup_margin 0
 set cts_hold_margin 0
 
@@ -95,6 +118,9 @@ set droute_seed 1
 
 # ECO on the routed database
 set eco_hold_margin 10
+# 10% under the specification's 60 ps at TT, less 4 ps for what the ECO and extraction change
+set eco_clock_slew 50
+set eco_clock_upsize {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # final views
 # M8 and M9 carry only the top's grid, but the platform gives them no resistance
