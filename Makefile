@@ -127,9 +127,10 @@ own-checks:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-# From a clean checkout: the layout to GDS and its views, sign-off, then the own checks.
+# From a clean checkout: the layout to GDS, its extraction and views, sign-off, then the own checks.
+# The extraction is named, because the views take a SPEF that is already there as it stands.
 signoff:
-	$(MAKE) pnr-gds views electrical-gate clock-report
+	$(MAKE) pnr-gds pnr-finish views electrical-gate
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
