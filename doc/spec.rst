@@ -387,6 +387,18 @@ tree while it is built and then fed from a point of the register tree about
 60 ps earlier than the registers around them, so that the macros' 50 ps
 hold time is met without hold buffers on their 2,100 inputs.
 
+Hold is also met by where registers sit on the tree rather than by delay
+cells alone. The registers right behind the data inputs get leaves of their
+own, clocked up to 25 ps ahead of the clock's mean arrival at FF, because
+at the mean arrival each input still needs about 30 ps: 10 ps of hold
+uncertainty, the 5% derates on two clock paths that share only the root,
+the hold time and the routed ECO's 10 ps margin. Each clock gate may move
+up to 25 ps later or earlier on the tree, by the shift that leaves the
+least hold delay on the paths into and out of its registers, within their
+setup slack and within 70 ps of tree skew. The scan chains visit their
+leaves from the latest clock to the earliest, so that a shift between
+leaves never launches more than 8 ps before it captures.
+
 The Gray pointer buses and the elastic-buffer words are bounded at 800 ps
 from launch register to synchronizer, with clock latency ignored, against
 the 2.1 to 3.85 cycles of read delay that the elastic depth allows for.
