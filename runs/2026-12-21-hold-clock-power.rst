@@ -83,7 +83,12 @@ the last two.
    puts a clock leaf whose slew at TT exceeds 50 ps on the next larger
    buffer, before its hold repair. Only leaves are resized: a larger buffer
    higher up moved the arrival of whole branches and cost 2,546 hold cells.
-   The ECO's hold repair then also sees TT.
+   The ECO's hold repair then also sees TT. The leaf that limits release
+   1.1 is ``clkbuf_leaf_58_core_clk``: 54 registers of lane 2's word
+   register over 16 x 29 um, 57.3 ps at TT once routed, where the tree was
+   built to 48 ps at SS on wires estimated at M5's resistance. In trials C
+   and D it is the only leaf over 50 ps, and the ECO puts it on a BUFx16f;
+   in trial I no leaf is over 50 ps when the ECO starts.
 5. The reset ports keep their wires bare in placement, and each gets a
    buffer by its pin in the clock-tree stage, with no repair on either of
    its wires (``flow/place.tcl``, ``flow/cts.tcl``). Slew repair had
