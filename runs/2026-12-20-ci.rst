@@ -73,3 +73,31 @@ environment, on an otherwise idle machine, passed 10 of 10 in 34 minutes:
 bench 299 s, sim-random-sync 249 s, mutants 574 s (survivor 96 alone),
 coverage 298 s, synth 39 s, place 61 s, pnr-gate 7 s, equiv-placed 29 s,
 early 483 s, check-floorplan 4 s (34 of 34).
+
+Steps side by side
+------------------
+
+``.ci/run`` now runs its ten steps in three lanes: synthesis and placement,
+then early beside pnr-gate, equiv-placed, check-floorplan and
+sim-random-sync; bench, then coverage; and mutants. It is pinned for 15
+cores (4 threads for synthesis and placement, early at ``-j 6`` beside 2
+threads for the chain, bench and coverage at ``-j 2``, mutants at ``-j 5``).
+A step whose input failed is reported as failed without a second try.
+
+The first form of the script, which passed the pins through the sign-off
+configuration and the simulator's command rather than ``SIGNOFF_JOBS`` and
+``SIM_THREADS``, was run on clean clones of commit 6e97368 with an empty
+``HOME`` and a bare environment. With the pins scaled down to 7 cores
+beside other runs it passed 10 of 10 in 21.0 minutes (1,262 s), against 34
+minutes one step at a time. With placement broken on purpose in a scratch
+clone, it ended "5 passed, 5 failed" and exited 1, the four steps after
+placement reported as not run.
+
+On a clean clone of commit 0b5f8a6 (the RTL clock gates and the clock-tree
+work toward release 1.2) with an empty ``HOME`` and a bare environment, at
+the committed pins, beside a layout run and a sign-off run on the same
+machine, it passed 10 of 10 in 650 s: synth 36 s, place 52 s, pnr-gate 7 s,
+equiv-placed 37 s (equivalent), check-floorplan 7 s (34 of 34), early
+470 s, sim-random-sync 226 s (33 of 33), bench 316 s (18 of 18, 377.94 bits
+a cycle), coverage 334 s, mutants 616 s (survivor 91 alone). The lanes took
+558 s (layout), 650 s (bench) and 616 s (mutants).
