@@ -217,5 +217,11 @@ What was not done or not met
   inside 54 ps; sign-off's clocks check did not finish on trial I before
   this record was written.
 - Not run on any trial: the whole sign-off run, the views' commit, the
-  Liberty check, the trial top and the pin-table check. The trials were
-  built at 8 layout threads; main's default of 4 builds layout M below.
+  Liberty check, the trial top and the pin-table check.
+
+The trials were built at 8 layout threads. ``make final views`` from the
+scripts of commit 0b5f8a6 at the default of 4 threads, into a copy of the
+build folder, gave the routed DEF of trial I again (SHA-256 d8093884245f),
+with the same 2,851 hold cells, 43.03 ps of clock slew, 111.9 and 71.1 ps
+of core skew, and +48.0 ps of setup and +10.1 ps of hold at the end of the
+flow. That is the layout that main builds.
