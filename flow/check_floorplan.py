@@ -224,10 +224,7 @@ def main():
     side = (-b + (b * b - 4 * a * c) ** 0.5) / (2 * a)
     detail = (f"{utilization:.1f}% of {core_area:.0f} um2 (cells and taps {cell_area:.0f} um2, "
               f"macros {macro_area:.0f} um2); target {target:.0f}%, met by a bounding box of {side:.1f} um")
-    if settings.get("fp_from_area"):
-        report("utilization over the L", abs(utilization - target) <= args.utilization_tolerance, detail)
-    else:
-        report("utilization over the L", True, detail + " (outline not yet derived)", note=True)
+    report("utilization over the L", abs(utilization - target) <= args.utilization_tolerance, detail)
     report("placement", not unplaced, f"{len(unplaced)} unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
 
     # macros

@@ -418,6 +418,9 @@ foreach inst [$block getInsts] {
 }
 set tries $cts_macro_tries
 set cts_macro_tries $cts_gate_tries
+if {$cts_gate_max_lag <= 0} {
+  set gate_names {}
+}
 foreach name [lsort $gate_names] {
   set inst [$block findInst $name]
   set clock_pin [get_pins $name/CLK]

@@ -1,10 +1,11 @@
 # floorplan
-set fp_width 250.0
-set fp_height 250.0
+# the outline frozen with the RTL, a 273.24 um square bounding box; later RTL changes keep it
+set fp_width 273.24
+set fp_height 273.24
+set fp_from_area 0
 set fp_notch_width_share 0.40
 set fp_notch_height_share 0.45
 set fp_utilization 52
-set fp_from_area 1
 set fp_grid 0.54
 set fp_core_margin 1.08
 set fp_site asap7sc7p5t
@@ -90,14 +91,16 @@ set cts_port_levels 3
 set cts_port_cluster 20
 set cts_port_hold_margin 20
 set cts_port_max_lead 45
-# and no more than this ahead of the clock's mean arrival at FF, inside sign-off's port skew
-set cts_port_mean_lead 25
+# and no more than this ahead of the clock's mean arrival at FF: a lead of 25 ps came out 76 ps at SS
+# once routed, over sign-off's port skew of 47 ps
+set cts_port_mean_lead 0
 set cts_port_delay 20.0
 set cts_port_root_fanout 8
 set cts_port_root_span 60.0
-# clock gates move by up to this much, each where the least hold delay is left to add
+# clock gates move by up to this much, each where the least hold delay is left to add; 0 keeps them
+# where the tree puts them, since moves of up to 25 ps spread the core skew to 101 to 114 ps at SS
 set cts_gate_master ICGx*
-set cts_gate_max_lag 25
+set cts_gate_max_lag 0
 set cts_gate_setup_margin 20
 set cts_gate_tries 3
 set cts_least_shift 3.0
