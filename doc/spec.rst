@@ -387,17 +387,17 @@ tree while it is built and then fed from a point of the register tree about
 60 ps earlier than the registers around them, so that the macros' 50 ps
 hold time is met without hold buffers on their 2,100 inputs.
 
-Hold is also met by where registers sit on the tree rather than by delay
-cells alone. The registers right behind the data inputs get leaves of their
-own, clocked up to 25 ps ahead of the clock's mean arrival at FF, because
-at the mean arrival each input still needs about 30 ps: 10 ps of hold
-uncertainty, the 5% derates on two clock paths that share only the root,
-the hold time and the routed ECO's 10 ps margin. Each clock gate may move
-up to 25 ps later or earlier on the tree, by the shift that leaves the
-least hold delay on the paths into and out of its registers, within their
-setup slack and within 70 ps of tree skew. The scan chains visit their
-leaves from the latest clock to the earliest, so that a shift between
-leaves never launches more than 8 ps before it captures.
+The registers right behind the data inputs that the tree clocks after the
+clock's mean arrival get leaves of their own, brought to the mean arrival,
+which the port budgets and sign-off's port skew take as the block's own.
+At the mean arrival each input still needs about 30 ps of delay at FF: 10
+ps of hold uncertainty, the 5% derates on two clock paths that share only
+the root, the hold time and the routed ECO's 10 ps margin. The flow can
+also move each clock gate on the tree by the shift that leaves the least
+hold delay, but that spread the core skew past 80 ps, so the gates stay
+where the tree puts them. The scan chains visit their leaves from the
+latest clock to the earliest, so that a shift between leaves never
+launches more than 8 ps before it captures.
 
 The Gray pointer buses and the elastic-buffer words are bounded at 800 ps
 from launch register to synchronizer, with clock latency ignored, against

@@ -89,6 +89,9 @@ the last two.
    built to 48 ps at SS on wires estimated at M5's resistance. In trials C
    and D it is the only leaf over 50 ps, and the ECO puts it on a BUFx16f;
    in trial I no leaf is over 50 ps when the ECO starts.
+   Main's settings keep the port leaves no earlier than the mean arrival
+   and leave the clock gates in place (section Main's layout), so steps 1
+   and 2 act only on port registers that the tree clocks late.
 5. The reset ports keep their wires bare in placement, and each gets a
    buffer by its pin in the clock-tree stage, with no repair on either of
    its wires (``flow/place.tcl``, ``flow/cts.tcl``). Slew repair had
@@ -145,17 +148,40 @@ J      I, the tree's span updated after each move        n/a     n/a    n/a     
 K      J, each hook held to the skew window at SS and    4,887   253    1,379   477    n/a      112.5 / 81.8     42.29
        FF
 L      K, port leaves at the mean arrival, budget 60 ps  3,899   n/a    n/a     n/a    n/a      101.0 / 83.5     42.53
+N      I's scripts, port leaves no earlier than the      5,228   2,033  916     405    +108.5   86.1 / 50.7      46.87
+       mean, clock gates left in place, the frozen
+       outline
 =====  ================================================  ======  =====  ======  =====  =======  ===============  =========
 
 (S) ``signoff run --only slack,clocks,electrical,power,placement,goals`` on
-trial I: slack 42 of 42 items passed, electrical 13 of 13, placement 4 of 4,
-power 7 of 7. H counts the hold cells inserted, not those of its DEF. The
+trial I: slack 42 of 42 items passed (setup +58.8 ps, hold +8.8 ps),
+electrical 13 of 13, placement 4 of 4, power 7 of 7; clocks failed 2 of
+34 items and goals 1 (logic power). The clocks check failed on port skew:
+
+.. code-block:: text
+
+   FAIL  clocks       32 of 34 items passed, 3859 s
+           fail port_skew/func/SS/core_clk: 0.076044 ns (at most 0.04705), u_packer.block_data[149]$_DFF_P_/CLK at 0.193, mean 0.2691; 400 of 1565 port registers over
+           fail port_skew/func/TT/core_clk: 0.054444 ns (at most 0.04705), u_packer.block_data[149]$_DFF_P_/CLK at 0.1545, mean 0.209; 142 of 1565 port registers over
+
+The packer's input leaves, which lead the mean by at most 25 ps at FF when
+the tree is built, stand 76 ps ahead of it at SS once routed. Sign-off holds
+every port register to 5% of the period (47 ps) from the mean at every
+corner, so a port register may not lead the mean at all beyond what the
+rest of the tree leaves of that 47 ps. H counts the hold cells inserted, not those of its DEF. The
 trials' make targets did not rebuild the extracted parasitics where they
 already stood, so F to H have no clock report or final timing of their own.
 
-Trial I is the best of those with the RTL clock gates, and commit 8915eaa
-holds its scripts and settings. Its hold cells by class, against release
-1.1 (``make hold-cells``):
+The floorplan took its outline from the synthesized cell area, so trials E
+to L, with the RTL clock gates' smaller netlist, stood on a 272.70 um
+bounding box (74,365 um2 of die) where the outline frozen with the RTL is
+273.24 um. The settings now fix the outline at 273.24 um (trial N), and the
+floorplan check holds utilization to 52% within 3% whatever the outline's
+source (52.5% in trial N; it fails at a tolerance of 0.1%).
+
+Trial I is the best of those with the RTL clock gates for hold cells and
+power (commit 8915eaa). Its hold cells by class, against release 1.1
+(``make hold-cells``):
 
 ==========================  ===========  ===========
 class                       release 1.1  trial I
@@ -191,12 +217,25 @@ The registers draw 3.84 mW less behind the new gates, but the gates'
 branches add 320 clock cells and 0.32 mW to the tree, so the logic comes
 out 8.4% lower, 0.77 mW short of the 41.4 mW goal.
 
+Main's layout
+-------------
+
+Trial I fails sign-off's port skew and the specification's core skew, both
+requirements, where the hold cells and the power are goals. Main therefore
+builds trial N: the port leaves no earlier than the mean arrival, which is
+what the port budgets assume, and the clock gates where the tree puts them.
+N still misses the 80 ps of core skew at SS by 6 ps, takes 5,228 hold cells
+(more than release 1.1's 4,389, since the new gated branches meet short
+paths), and reads 46.87 ps of clock slew at TT and +108.5 ps of setup at
+the end of the flow.
+
 What was not done or not met
 ----------------------------
 
 - **Skew.** Every trial with the RTL clock gates misses the specification's
-  80 ps of ``core_clk`` skew at SS (101 to 114 ps), and trials K and L at
-  FF too. The earliest registers are the packer's input leaves, which may
+  80 ps of ``core_clk`` skew at SS (86 ps in N, 101 to 114 ps with the
+  moves), and trials K and L at FF too. A tighter ``-max_skew`` (45 ps in
+  place of 60) left the tree of trial N unchanged. The earliest registers are the packer's input leaves, which may
   lead the mean by 25 ps at FF but came out 75 ps ahead at SS in trial J,
   because a hook high in the tree has more wire and fewer cells, and wire
   delay does not scale with the corner (one set of parasitics serves all
@@ -207,15 +246,17 @@ What was not done or not met
   not bring it inside. ``make clock-report`` fails on these layouts; it is
   listed in ``signoff/pending``, and ``make signoff`` now leaves it to the
   own checks, which report a listed failure and go on.
-- **Hold cells.** 2,851 in trial I against at most 2,200. Trial D reached
+- **Hold cells.** 5,228 in trial N, main's layout, and 2,851 in trial I,
+  against at most 2,200. Trial D reached
   2,212 on the release 1.1 RTL; the 98 new clock gates split the tree into
   more gated branches, and the block buffer's tail registers now take the
   packer's gated words through short paths (351 cells). At the mean
   arrival each decoder input still needs about 30 ps (see above).
-- **Power.** 42.17 mW against 41.4 mW (trial I).
-- **Clock slew.** 43.0 ps at TT in ``make clock-report`` on trial I,
-  inside 54 ps; sign-off's clocks check did not finish on trial I before
-  this record was written.
+- **Power.** 42.17 mW against 41.4 mW in trial I; trial N's is in the
+  section below if its run ended in time.
+- **Clock slew.** 43.0 ps at TT in ``make clock-report`` on trial I and
+  46.9 ps on trial N, inside 54 ps. Sign-off's clocks check on trial I
+  passed its slew items and failed port skew (above).
 - Not run on any trial: the whole sign-off run, the views' commit, the
   Liberty check, the trial top and the pin-table check.
 
@@ -224,4 +265,4 @@ scripts of commit 0b5f8a6 at the default of 4 threads, into a copy of the
 build folder, gave the routed DEF of trial I again (SHA-256 d8093884245f),
 with the same 2,851 hold cells, 43.03 ps of clock slew, 111.9 and 71.1 ps
 of core skew, and +48.0 ps of setup and +10.1 ps of hold at the end of the
-flow. That is the layout that main builds.
+flow.
