@@ -101,3 +101,11 @@ equiv-placed 37 s (equivalent), check-floorplan 7 s (34 of 34), early
 470 s, sim-random-sync 226 s (33 of 33), bench 316 s (18 of 18, 377.94 bits
 a cycle), coverage 334 s, mutants 616 s (survivor 91 alone). The lanes took
 558 s (layout), 650 s (bench) and 616 s (mutants).
+
+On a clean clone of commit 6a889f7 (the outline fixed at 273.24 um, main's
+layout settings) with an empty ``HOME`` and a bare environment, at the
+committed pins, beside a layout run and a sign-off run, it passed 10 of 10
+in 821 s: synth 63 s, place 85 s, pnr-gate 8 s, equiv-placed 64 s
+(equivalent), check-floorplan 9 s (34 of 34), early 568 s,
+sim-random-sync 262 s, bench 393 s, coverage 428 s, mutants 731 s
+(survivor 91 alone).

@@ -227,7 +227,9 @@ what the port budgets assume, and the clock gates where the tree puts them.
 N still misses the 80 ps of core skew at SS by 6 ps, takes 5,228 hold cells
 (more than release 1.1's 4,389, since the new gated branches meet short
 paths), and reads 46.87 ps of clock slew at TT and +108.5 ps of setup at
-the end of the flow.
+the end of the flow. ``make final views`` from the scripts of commit
+6a889f7 at the default of 4 threads, into a copy of the build folder, gave
+trial N's routed DEF again (SHA-256 b03e406c3a2c).
 
 What was not done or not met
 ----------------------------
