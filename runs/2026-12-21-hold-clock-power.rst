@@ -231,6 +231,29 @@ the end of the flow. ``make final views`` from the scripts of commit
 6a889f7 at the default of 4 threads, into a copy of the build folder, gave
 trial N's routed DEF again (SHA-256 b03e406c3a2c).
 
+``signoff run --only slack,electrical,power,placement,goals`` on trial N
+passed slack (42 of 42; setup +116.6 ps, hold +9.1 ps), electrical (13 of
+13), placement (4 of 4; die 74,660 um2, cell area 14,677 um2) and power (7
+of 7). Its logic power misses the goal by 8 uW:
+
+.. code-block:: text
+
+   fail logic_power_mw: 41.408 (at most 41.4)
+   figures: die_area_um2=74660 core_area_um2=73484 cell_area_um2=14677 power_mw=166.4 period_ns=0.941 setup_slack_ns=0.11656 hold_slack_ns=0.009099 logic_power_mw=41.408
+
+=====================  ===========  ========  ========
+class (mW)             release 1.1  trial I   trial N
+=====================  ===========  ========  ========
+clock tree             8.19         8.51      7.67
+registers              23.43        19.59     19.50
+combinational logic    12.36        12.16     12.27
+hold cells             0.56         0.41      0.48
+port and scan buffers  1.48         1.50      1.49
+logic in all           46.02        42.17     41.41
+=====================  ===========  ========  ========
+
+Trial I's hooks and moved gates cost 0.84 mW of clock tree over trial N.
+
 What was not done or not met
 ----------------------------
 
@@ -254,8 +277,8 @@ What was not done or not met
   more gated branches, and the block buffer's tail registers now take the
   packer's gated words through short paths (351 cells). At the mean
   arrival each decoder input still needs about 30 ps (see above).
-- **Power.** 42.17 mW against 41.4 mW in trial I; trial N's is in the
-  section below if its run ended in time.
+- **Power.** 41.408 mW against 41.4 mW on main's layout (trial N), 10.0%
+  under release 1.1 less 8 uW; 42.17 mW in trial I.
 - **Clock slew.** 43.0 ps at TT in ``make clock-report`` on trial I and
   46.9 ps on trial N, inside 54 ps. Sign-off's clocks check on trial I
   passed its slew items and failed port skew (above).
