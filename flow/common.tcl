@@ -8,7 +8,13 @@ set lib_vts {LVT RVT SLVT}
 set lib_groups {AO INVBUF OA SEQ SIMPLE}
 # repairs add no scan flops, clock gates or flops without a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+# Hold repair inserts only the two longest delay cells, with plain buffers barred while it runs. In
+# the kit's Liberty HB4xp67 gives three times HB1xp67's delay at FF for 1.75 times its area and 1.2
+# times its internal energy a transition, where BUFx2 takes twice HB1xp67's energy for about its
+# delay. With HB1xp67 to HB4xp67 and buffers free the routed block took 5,241 cells, with HB2xp67
+# to HB4xp67 4,233, and with these two 3,879 (trials O, P and R; R has LVT leaves too).
+set hold_cells {HB3xp67_ASAP7* HB4xp67_ASAP7*}
+set hold_barred {BUFx*_ASAP7*}
 
 proc read_libraries {} {
   global platform lib_corner lib_vts lib_groups macro_skew_master macro_bbuf_master
@@ -149,6 +155,9 @@ proc router_markers {report} {
 # Left free elsewhere, they replaced the port buffers.
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
+  set_dont_use $::hold_barred
   repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_barred
+  set_dont_use $::dont_use_cells
   set_dont_use $::hold_cells
 }

@@ -65,7 +65,7 @@ estimate_parasitics -placement
 
 # nets of a tree from its port down through the tree's own buffers, each with its depth
 proc tree_nets {port} {
-  global cts_buffer cts_root_buffer
+  global cts_buffer cts_root_buffer cts_leaf_buffer
   set found {}
   set level [list [[[ord::get_db_block] findBTerm $port] getNet]]
   for {set depth 0} {[llength $level]} {incr depth} {
@@ -74,7 +74,7 @@ proc tree_nets {port} {
       lappend found [list $net $depth]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in [list $cts_buffer $cts_root_buffer]} {
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in [list $cts_buffer $cts_root_buffer $cts_leaf_buffer]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -106,6 +106,33 @@ clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr half
 estimate_parasitics -placement
 
+# Leaves in LVT: in the kit's TT Liberty a BUFx12 in LVT takes a fifth less internal energy a
+# transition than in SLVT, for 2 ps more delay. Sign-off's power of trial O put 7.8 mW in the
+# clock buffers, most of it in the leaves. The upper levels stay in SLVT, where each level's delay
+# counts towards the insertion limit.
+set leaf_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $cts_buffer} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [list $cts_buffer $cts_root_buffer]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    [$driver getInst] swapMaster [$db findMaster $cts_leaf_buffer]
+    incr leaf_swaps
+  }
+}
+puts "clock leaves in $cts_leaf_buffer: $leaf_swaps"
+estimate_parasitics -placement
+
 # A new buffer drives the given clock pins and is hooked to the tree net that brings them nearest
 # the target arrival. Tree nets are tried in turn, each the one whose arrival, with the buffer and
 # wire delay last measured, comes nearest the target, and the best is kept.
@@ -118,7 +145,19 @@ proc hook {buffer net} {
 }
 
 set buffer_index 0
-proc hook_to_target {iterms measured clock corner target x y offset {master ""} {at_tap 0}} {
+# how far some pins' mean arrival misses a target, or the larger miss of two corners
+proc hook_miss {measured clock corner target second} {
+  set miss [expr {abs([mean [lmap pin $measured {clock_arrival $pin $clock $corner}]] - $target)}]
+  if {[llength $second]} {
+    lassign $second corner2 target2 weight2
+    set miss2 [expr {$weight2 * abs([mean [lmap pin $measured {clock_arrival $pin $clock $corner2}]] - $target2)}]
+    set miss [expr {max($miss, $miss2)}]
+  }
+  return $miss
+}
+# With a second corner given as {corner target weight}, a tap is judged by the larger of the two
+# misses, the second one weighted.
+proc hook_to_target {iterms measured clock corner target x y offset {master ""} {at_tap 0} {second {}}} {
   global block db cts_buffer cts_macro_reach cts_macro_tries trees buffer_index
   if {$master eq ""} {
     set master $cts_buffer
@@ -146,6 +185,7 @@ proc hook_to_target {iterms measured clock corner target x y offset {master ""} 
   set start ""
   if {[lsearch -exact $original NULL] < 0} {
     set start [mean [lmap pin $measured {clock_arrival $pin $clock $corner}]]
+    set start_miss [hook_miss $measured $clock $corner $target $second]
   }
 
   set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_hook_$buffer_index"]
@@ -177,14 +217,16 @@ proc hook_to_target {iterms measured clock corner target x y offset {master ""} 
     hook $buffer $net
     estimate_parasitics -placement
     set reached [mean [lmap pin $measured {clock_arrival $pin $clock $corner}]]
+    set miss [hook_miss $measured $clock $corner $target $second]
     set offset [expr {$reached - $time - 0.05 * $distance}]
-    if {$best eq "" || abs($reached - $target) < abs($best_reached - $target)} {
+    if {$best eq "" || $miss < $best_miss} {
       set best $net
       set best_reached $reached
+      set best_miss $miss
       set best_place [$buffer getLocation]
     }
   }
-  if {$start ne "" && abs($best_reached - $target) >= abs($start - $target)} {
+  if {$start ne "" && $best_miss >= $start_miss} {
     foreach iterm $iterms net $original {
       $iterm disconnect
       $iterm connect $net
@@ -293,6 +335,90 @@ proc worst_setup {direction cells} {
   return $slack
 }
 
+# SRAMs on the register tree, ahead of the registers that feed them
+# Each hook buffer stands at its SRAM, and the wire to it loads an upper tree net: in trial N the
+# tree's mean came 28 ps later at FF. Hooked from the SRAMs' side, with a buffer at the tap driving
+# the wire, the SRAMs came up to 130 ps after their targets. So the SRAMs are hooked first, and the
+# gated branches and port leaves below are balanced against the tree as the SRAMs leave it.
+set corner $cts_macro_corner
+foreach entry $macros {
+  lassign $entry inst clock
+  set feeders [lmap pin [macro_feeders [get_cells [$inst getName]] $clock] {clock_arrival $pin $clock $corner}]
+  if {![llength $feeders]} {
+    error "[$inst getName] has no registers of $clock on its inputs"
+  }
+  set target [expr {[mean $feeders] - $cts_macro_lead}]
+
+  set iterm [$inst findITerm $cts_macro_pin]
+  lassign [center_of [$iterm getBBox]] pin_x pin_y
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < [microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]] ? -1 : 1}]
+  set x [expr {$pin_x + $side * ($macro_halo + 1.0)}]
+  set pin [get_pins "[$inst getName]/$cts_macro_pin"]
+  lassign [hook_to_target [list $iterm] [list $pin] $clock $corner $target $x $pin_y $cts_macro_delay] buffer reached net
+  puts [format "%-40s target %6.1f  reached %6.1f  from %s" [$inst getName] $target $reached $net]
+}
+
+# Gated branches against the tree's mean
+# The builder balances a gated branch against the rest only coarsely: in trial N the nine leaves
+# behind one skew buffer's write gate came 37 ps after the tree's mean at SS, which made most of
+# its 86 ps of skew. A gate whose registers' mean misses the tree's mean by more than the setting
+# at SS is hooked, by a buffer at its tap, to the tree net that brings them nearest it at both
+# corners.
+proc gate_registers {inst} {
+  global cts_buffer cts_root_buffer cts_leaf_buffer
+  set pins {}
+  set level [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $level]} {
+    set level [lassign $level net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] in [list $cts_buffer $cts_root_buffer $cts_leaf_buffer]} {
+        lappend level [[$load findITerm Y] getNet]
+      } else {
+        set pin [get_pins -quiet -of_objects [get_cells [$load getName]] -filter "is_register_clock == 1"]
+        if {[llength $pin]} {
+          lappend pins [lindex $pin 0]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set tree_now [tree_figures]
+set cts_macro_tries_kept $cts_macro_tries
+set cts_macro_tries $cts_gate_tries
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match $cts_gate_master [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_full_name [lindex $clocks 0]]
+  set pins [gate_registers $inst]
+  if {![llength $pins]} {
+    continue
+  }
+  set slow_mean [dict get $tree_now $clock slow mean]
+  set fast_mean [dict get $tree_now $clock fast mean]
+  set now [mean [lmap pin $pins {clock_arrival $pin $clock slow}]]
+  if {abs($now - $slow_mean) <= $cts_gate_balance} {
+    continue
+  }
+  lassign [center_of [$inst getBBox]] x y
+  lassign [hook_to_target [list [$inst findITerm CLK]] $pins $clock slow $slow_mean $x $y $cts_port_delay "" 1 \
+    [list fast $fast_mean [expr {$slow_mean / $fast_mean}]]] buffer reached net
+  puts [format "%-40s %4d registers  at SS from %6.1f to %6.1f (tree mean %6.1f) on %s" [$inst getName] [llength $pins] \
+    $now $reached $slow_mean [expr {$buffer eq "" ? "its own leaf, unmoved" : $net}]]
+}
+set cts_macro_tries $cts_macro_tries_kept
+
 # Registers right behind the input ports, on leaves of their own
 # An input is timed from the register nearest the mean arrival with a minimum delay of 0, so a
 # register behind a port that the tree clocks later needs hold cells on every bit. Each cluster
@@ -352,7 +478,7 @@ dict for {clock registers} $port_registers {
       set x [mean [lmap entry $cluster {lindex $entry 0}]]
       set y [mean [lmap entry $cluster {lindex $entry 1}]]
 
-      set leaf [odb::dbInst_create $block [$db findMaster $cts_buffer] "clkbuf_port_$leaf_index"]
+      set leaf [odb::dbInst_create $block [$db findMaster $cts_leaf_buffer] "clkbuf_port_$leaf_index"]
       set net [odb::dbNet_create $block "clknet_port_$leaf_index"]
       incr leaf_index
       $net setSigType CLOCK
@@ -390,8 +516,12 @@ dict for {clock registers} $port_registers {
     set clock_pins [concat {*}[lmap entry $group {lindex $entry 3}]]
     set now [mean [lmap entry $group {lindex $entry 7}]]
     set inputs [lmap entry $group {[lindex $entry 2] findITerm A}]
-    lassign [hook_to_target $inputs $clock_pins $clock fast $target $x $y [expr {2 * $cts_port_delay}] $cts_root_buffer 1] \
-      buffer reached net
+    # judged at SS too, where a root high in the tree leads more: wire delay doesn't scale with the
+    # corner (trial N: 6 ps ahead of the mean at FF came out 36 ps ahead at SS)
+    set scale [expr {[dict get $before $clock slow mean] / [dict get $before $clock fast mean]}]
+    set target_slow [expr {[dict get $before $clock slow mean] - $scale * ([dict get $before $clock fast mean] - $target)}]
+    lassign [hook_to_target $inputs $clock_pins $clock fast $target $x $y [expr {2 * $cts_port_delay}] $cts_root_buffer 1 \
+      [list slow $target_slow [expr {1.0 / $scale}]]] buffer reached net
     puts [format "%-18s %2d leaves %3d registers  hold %6.1f  from %6.1f to %6.1f (target %6.1f) on %s" $buffer \
       [llength $group] [llength $clock_pins] [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 5}]] \
       $now $reached $target $net]
@@ -438,7 +568,7 @@ foreach name [lsort $gate_names] {
         continue
       }
       set load [$iterm getInst]
-      if {[[$load getMaster] getName] in [list $cts_buffer $cts_root_buffer]} {
+      if {[[$load getMaster] getName] in [list $cts_buffer $cts_root_buffer $cts_leaf_buffer]} {
         lappend level [[$load findITerm Y] getNet]
       } else {
         lappend registers [$load getName]
@@ -476,26 +606,6 @@ foreach name [lsort $gate_names] {
 set cts_macro_tries $tries
 
 unset_case_analysis [get_ports scan_en]
-
-# SRAMs on the register tree, ahead of the registers that feed them
-set corner $cts_macro_corner
-foreach entry $macros {
-  lassign $entry inst clock
-  set feeders [lmap pin [macro_feeders [get_cells [$inst getName]] $clock] {clock_arrival $pin $clock $corner}]
-  if {![llength $feeders]} {
-    error "[$inst getName] has no registers of $clock on its inputs"
-  }
-  set target [expr {[mean $feeders] - $cts_macro_lead}]
-
-  set iterm [$inst findITerm $cts_macro_pin]
-  lassign [center_of [$iterm getBBox]] pin_x pin_y
-  set macro_box [$inst getBBox]
-  set side [expr {$pin_x < [microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]] ? -1 : 1}]
-  set x [expr {$pin_x + $side * ($macro_halo + 1.0)}]
-  set pin [get_pins "[$inst getName]/$cts_macro_pin"]
-  lassign [hook_to_target [list $iterm] [list $pin] $clock $corner $target $x $pin_y $cts_macro_delay] buffer reached net
-  puts [format "%-40s target %6.1f  reached %6.1f  from %s" [$inst getName] $target $reached $net]
-}
 
 # chains again in leaf order, so that most scan inputs take data from a flop on their own leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]

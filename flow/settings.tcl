@@ -74,6 +74,7 @@ set place_lane_fill 0.6
 # clock tree
 set cts_buffer BUFx12_ASAP7_75t_SL
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_leaf_buffer BUFx12_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_skew 60
 # the specification's 60 ps at TT less a fifth for what routing adds to the estimate
@@ -104,6 +105,9 @@ set cts_gate_max_lag 0
 set cts_gate_setup_margin 20
 set cts_gate_tries 3
 set cts_least_shift 3.0
+# a gated branch whose registers' mean lies further than this from the tree's mean at SS is hooked
+# again (a third of the specification's 80 ps, less some)
+set cts_gate_balance 12
 # the specification's 80 ps of skew at SS and FF, less 10 ps for routing
 set cts_skew_budget 70
 set cts_setup_margin 0
@@ -120,10 +124,18 @@ set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set droute_seed 1
 
 # ECO on the routed database
-set eco_hold_margin 10
+# The ECO's hold repair reads the parasitics from before its own cells and wires: aiming at 10 ps,
+# trial R read +7.5 ps at FF in sign-off (a lane's scan input), under the +7.9 ps of release 1.1
+set eco_hold_margin 12
 # 10% under the specification's 60 ps at TT, less 4 ps for what the ECO and extraction change
 set eco_clock_slew 50
-set eco_clock_upsize {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set eco_clock_upsize {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# threshold recovery: cells whose pins keep this much setup slack at SS go to RVT, and those on
+# paths that then fall under the floor go back
+set eco_vt_room 40
+set eco_vt_floor 30
+set eco_vt_keep {ICG* FILLER* TAPCELL* DECAP*}
 
 # final views
 # M8 and M9 carry only the top's grid, but the platform gives them no resistance
