@@ -1,33 +1,33 @@
 # shift mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.shift.sdc
-# layout 10_eco.odb f6b4754cba99, lateen_bmp.spef 4676237c206e, lateen_bmp.v e5f517317f27
+# layout 10_eco.odb e5b6ae34a52e, lateen_bmp.spef 024c28d88e34, lateen_bmp.v 52f38eba130e
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    156.059  142.415  169.705  u_rx0.slot[0].word[52]$_DFF_P_/CLK
-#   SS     rx_clk1    192.325  176.186  207.215  u_rx1.slot[0].word[38]$_DFF_P_/CLK
-#   SS     rx_clk2    166.608  154.366  178.855  u_rx2.write_select[0]$_DFFE_PP_/CLK
-#   SS     rx_clk3    186.493  170.838  202.127  u_rx3.slot[2].word[92]$_DFF_P_/CLK
-#   SS     core_clk   283.026  260.895  305.157  u_bbuf.g_bank[0].tail[417]$_DFF_P_/CLK
-#   TT     rx_clk0    113.216  103.424  123.009  u_rx0.slot[0].word[43]$_DFF_P_/CLK
-#   TT     rx_clk1    143.863  132.230  155.459  u_rx1.slot[0].word[8]$_DFF_P_/CLK
-#   TT     rx_clk2    122.470  112.110  132.845  u_rx2.slot[2].word[34]$_DFF_P_/CLK
-#   TT     rx_clk3    135.065  125.384  144.744  u_rx3.input_data[85]$_DFF_P_/CLK
-#   TT     core_clk   220.958  204.020  237.898  u_skew3.g_stream[3].hold[33]$_DFF_P_/CLK
-#   FF     rx_clk0     91.065   83.507   98.638  u_rx0.slot[0].word[89]$_DFF_P_/CLK
-#   FF     rx_clk1    118.479  109.142  127.805  u_rx1.slot[5].word[47]$_DFF_P_/CLK
-#   FF     rx_clk2     99.848   91.862  107.833  u_rx2.slot[5].word[19]$_DFF_P_/CLK
-#   FF     rx_clk3    108.860  100.221  117.518  u_rx3.slot[3].word[49]$_DFF_P_/CLK
-#   FF     core_clk   187.969  174.485  201.455  u_bbuf.g_bank[1].head[20]$_DFF_P_/CLK
+#   SS     rx_clk0    160.134  145.829  174.441  u_rx0.slot[0].word[80]$_DFF_P_/CLK
+#   SS     rx_clk1    176.858  161.121  192.589  u_rx1.slot[5].word[90]$_DFF_P_/CLK
+#   SS     rx_clk2    170.041  155.096  184.996  u_rx2.slot[4].word[12]$_DFF_P_/CLK
+#   SS     rx_clk3    189.850  173.964  205.734  u_rx3.slot[0].word[76]$_DFF_P_/CLK
+#   SS     core_clk   287.163  264.432  309.893  u_skew2.g_macro[0].second_word[38]$_DFF_P_/CLK
+#   TT     rx_clk0    115.513  105.508  125.530  u_rx0.slot[2].word[21]$_DFF_P_/CLK
+#   TT     rx_clk1    133.059  121.473  144.647  u_rx1.slot[0].word[26]$_DFF_P_/CLK
+#   TT     rx_clk2    124.966  114.414  135.540  u_rx2.slot[0].word[21]$_DFF_P_/CLK
+#   TT     rx_clk3    137.198  126.060  148.337  u_rx3.slot[0].word[71]$_DFF_P_/CLK
+#   TT     core_clk   223.821  207.144  240.496  u_align2.g_stream[2].symbols[102]$_DFFE_PP_/CLK
+#   FF     rx_clk0     92.212   84.482   99.923  u_rx0.slot[1].word[49]$_DFF_P_/CLK
+#   FF     rx_clk1    109.835  100.777  118.887  u_rx1.slot[1].word[77]$_DFF_P_/CLK
+#   FF     rx_clk2    101.657   93.370  109.943  u_rx2.slot[4].word[15]$_DFF_P_/CLK
+#   FF     rx_clk3    110.157  101.322  118.981  u_rx3.slot[2].word[51]$_DFF_P_/CLK
+#   FF     core_clk   189.906  175.173  204.638  u_packer.residue[409]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {142.415 169.705} rx_clk1 {176.186 207.215} rx_clk2 {154.366 178.855} rx_clk3 {170.838 202.127} core_clk {260.895 305.157}}
-  TT {rx_clk0 {103.424 123.009} rx_clk1 {132.230 155.459} rx_clk2 {112.110 132.845} rx_clk3 {125.384 144.744} core_clk {204.020 237.898}}
-  FF {rx_clk0 {83.507 98.638} rx_clk1 {109.142 127.805} rx_clk2 {91.862 107.833} rx_clk3 {100.221 117.518} core_clk {174.485 201.455}}
+  SS {rx_clk0 {145.829 174.441} rx_clk1 {161.121 192.589} rx_clk2 {155.096 184.996} rx_clk3 {173.964 205.734} core_clk {264.432 309.893}}
+  TT {rx_clk0 {105.508 125.530} rx_clk1 {121.473 144.647} rx_clk2 {114.414 135.540} rx_clk3 {126.060 148.337} core_clk {207.144 240.496}}
+  FF {rx_clk0 {84.482 99.923} rx_clk1 {100.777 118.887} rx_clk2 {93.370 109.943} rx_clk3 {101.322 118.981} core_clk {175.173 204.638}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
