@@ -158,3 +158,31 @@ largest groups:
 - **Block buffer's tail registers from the packer's words** (319
   endpoints): the tail gate's branch is clocked 11 to 14 ps after the
   packer's word registers at FF.
+
+Views, Liberty check and top trial of trial S
+---------------------------------------------
+
+``make views`` and ``make views-commit`` on trial S wrote the views that
+commit 25d29a7 holds. On that build:
+
+- ``make pin-table-check``: the pins are those of the committed table (the
+  table's first line names the DEF's folder, so the check was read with
+  the working build's path; the rows are unchanged).
+- ``make top-trial top-trial-flips``: all four arrangements pass (one
+  block, the column of four, the paired column and the square with every
+  flip), 0 router markers, every pin with access.
+- ``make liberty-check``: FF passes; SS fails on one port:
+
+  .. code-block:: text
+
+     cfg_in_data* cfg_in_valid cf core_clk  hold       35     181.3     182.1    +13.3  cfg_out_ready    FAIL, 1 outside
+     SS: FAIL in 1 figures
+
+  The same check on trial N gives +13.0 ps on the same port, so it came
+  with the netlist of the RTL clock gates, not with this layout. The
+  worst hold path from ``cfg_out_ready`` ends at ``u_config.out_last``
+  through an AO32x1 (``u_config._1039_``), A2 to Y falling, at a slew of
+  30.0 ps and 0.5 fF: the layout tool's timer, which writes the models,
+  takes 23.2 ps for it, and the flat check's timer 37.7 ps. The model is
+  therefore 13 ps on the pessimistic side of the top's hold at that pin.
+  Listed in ``signoff/pending``.
