@@ -85,20 +85,15 @@ slew at TT over every clock pin); setup and hold are sign-off's where
 the ECO (marked e); router markers are the ECO's own detailed route; logic
 power is sign-off's ``logic_power_mw``.
 
-=====  ==================================  =====  =====  ======  ====  =====  ======  ============  =======  =======  ===========
-trial  change                              hold   slip   packer  bbuf  scan   setup   hold          skew     slew TT  logic power
-                                                                                      (FF)          SS / FF           mW
-=====  ==================================  =====  =====  ======  ====  =====  ======  ============  =======  =======  ===========
-N      main's layout at commit 2f9029e     5,228  2,033  916     684   405    +116.6  +9.1          86.1 /   46.87    41.408
-                                                                                                    50.7
-O      1 to 4                              5,241  1,695  1,037   1,194 397    +38.4   +8.0          71.6 /   46.41    41.493
-                                                                                                    36.5
-P      O, hold cells HB2 to HB4            4,233  1,232  1,031   785   368    +30.3e  n/a           70.8 /   46.58    n/a
-                                                                                                    35.7
-R      O, 5 and 6                          3,879  1,348  793     331   403    +38.5   +7.5          65.0 /   48.46    41.129
-                                                                                                    39.5
-S      R and 7 (main)                      see below
-=====  ==================================  =====  =====  ======  ====  =====  ======  ============  =======  =======  ===========
+=====  ===============================  =====  =====  ======  =====  ====  ======  =======  ============  =======  ========
+trial  change                           hold   slip   packer  bbuf   scan  setup   hold FF  skew SS / FF  slew TT  logic mW
+=====  ===============================  =====  =====  ======  =====  ====  ======  =======  ============  =======  ========
+N      main's layout at commit 2f9029e  5,228  2,033  916     684    405   +116.6  +9.1     86.1 / 50.7   46.87    41.408
+O      1 to 4                           5,241  1,695  1,037   1,194  397   +38.4   +8.0     71.6 / 36.5   46.41    41.493
+P      O, hold cells HB2 to HB4         4,233  1,232  1,031   785    368   +30.3e  n/a      70.8 / 35.7   46.58    n/a
+R      O, 5 and 6                       3,879  1,348  793     331    403   +38.5   +7.5     65.0 / 39.5   48.46    41.129
+S      R and 7 (main, whole run)        3,935  1,330  793     330    433   +38.5   +10.7    65.0 / 39.5   48.46    41.140
+=====  ===============================  =====  =====  ======  =====  ====  ======  =======  ============  =======  ========
 
 Every trial routed with 0 markers in the ECO's detailed route. A trial Q,
 O with hold cells HB3 and HB4 only, was built once; a later ``make
@@ -108,17 +103,22 @@ leaves), so its own figures were not kept.
 Power by class, from sign-off's power per instance (TT, func, the
 workload test; the SRAMs' figures unchanged):
 
-=====================  =======  =======  =======
-class (mW)             trial N  trial O  trial R
-=====================  =======  =======  =======
-clock buffers          7.53     7.80     7.47
-clock gates            0.14     0.14     0.14
-registers              19.50    19.45    19.45
-combinational logic    12.29    12.29    12.21
-hold cells             0.48     0.49     0.53
-port buffers           1.47     1.32     1.32
-logic in all           41.41    41.49    41.13
-=====================  =======  =======  =======
+=====================  ===========  =======  =======  =======  =======
+class (mW)             release 1.1  trial N  trial O  trial R  trial S
+=====================  ===========  =======  =======  =======  =======
+clock buffers          8.19 (1)     7.53     7.80     7.47     7.47
+clock gates                         0.14     0.14     0.14     0.14
+registers              23.43        19.50    19.45    19.45    19.45
+combinational logic    12.36        12.29    12.29    12.21    12.21
+hold cells             0.56         0.48     0.49     0.53     0.54
+port buffers           1.48 (2)     1.47     1.32     1.32     1.32
+logic in all           46.02        41.41    41.49    41.13    41.14
+=====================  ===========  =======  =======  =======  =======
+
+(1) clock buffers and clock gates together; (2) port and scan buffers. The
+release 1.1 column is that of the power table of the whole run of commit
+b8cf49f; the others count the classes from the same per-instance report
+by instance name, so the scan-out buffers stand under combinational logic.
 
 The threshold recovery took 0.15 mW off the port buffers (trial O); the
 hooks of item 2 added 0.27 mW of clock buffers, which the LVT leaves more
@@ -186,3 +186,85 @@ commit 25d29a7 holds. On that build:
   takes 23.2 ps for it, and the flat check's timer 37.7 ps. The model is
   therefore 13 ps on the pessimistic side of the top's hold at that pin.
   Listed in ``signoff/pending``.
+
+Whole sign-off run of trial S
+-----------------------------
+
+Commit 239f22b, which builds trial S and holds its views, was cloned into
+an empty checkout with ``build`` a link to an empty folder, and ``make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14`` was run there. It built the
+netlist, the layout, its GDS and views, ran the electrical gate, then
+``signoff run signoff/lateen_bmp.toml -j 14 --record``, the current map and
+the own checks, and exited 0 after 101 minutes. The routed DEF had the
+SHA-256 of trial S in the working build (b11a7eaba1a9); the routed netlist
+is 52f38eba130e, the SPEF 024c28d88e34 and the GDS 9806cf5cd308. Its
+``runs/signoff.csv`` is committed (commit c3495e9).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 7 s
+   PASS  rebuilt      6 of 6 items passed, 13 s
+   PASS  bench        18 of 18 items passed, 352 s
+   PASS  mutants      2 of 2 items passed, 2064 s
+   PASS  power        7 of 7 items passed, 2336 s
+   PASS  drc          3 of 3 items passed, 2342 s
+   PASS  electrical   13 of 13 items passed, 2422 s
+   PASS  slack        42 of 42 items passed, 2428 s
+   PASS  ir           2 of 2 items passed, 2841 s
+   PASS  clocks       34 of 34 items passed, 4467 s
+   PASS  routing      5 of 5 items passed, 5078 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_client_bits_per_cycle=377.94 ... synth_cells=74600 die_area_um2=74660 core_area_um2=73484 cell_area_um2=14727 wire_length_um=8.9134e+05 power_mw=166.15 period_ns=0.941 setup_slack_ns=0.038545 hold_slack_ns=0.010663 timed_endpoints=94029 exceptions=16 excepted_endpoints=15592 max_delays_ns=0.8 logic_power_mw=41.14
+   SIGNOFF PASS lateen_bmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   ir-sources-check: pass
+   check-floorplan: pass
+   clock-report: pass
+   gray-report: pass
+   vt-share: pass
+   sim-scan: pass
+   sim-reset: pass
+   sim-reset-netlist: pass
+
+Items of that run (``report.json``):
+
+- setup at SS +38.5 ps in func (``u_config.underflow_count``), +141.6 ps in
+  shift; hold at FF +10.7 ps in both modes, on a scan input of lane 3's
+  input slots.
+- clocks: slew at TT 47.9 ps (``u_rx0.word_data_reg[28]``); port skew at
+  SS 38.0 ps on ``core_clk`` (``u_skew2.g_stream[2].hold[31]``, 330 ps
+  against a mean of 292 ps) and at most 22.7 ps on the lanes, against
+  47.05 ps.
+- power 166.1 mW at TT in the workload run, 125.0 mW of it in the SRAMs
+  and 41.14 mW in the logic (goal at most 41.4 mW).
+- IR drop 1.56% on VDD and 1.70% on VSS, at lane 3's clock buffers
+  (release 1.1: 1.07% and 1.25%).
+- placement: 87,662 placed cells, 14,727 um2 of cells.
+
+Against release 1.1 (whole run of commit b8cf49f):
+
+==============================  ==============  ==============  ==========
+figure                          release 1.1     trial S         target
+==============================  ==============  ==============  ==========
+hold cells (um2)                4,389 (282)     3,935 (349)     <= 2,200
+clock slew at TT, sign-off      56.68 ps        47.91 ps        <= 54 ps
+core_clk skew SS / FF           43.2 / 43.2 ps  65.0 / 39.5 ps  <= 80 ps
+logic power                     46.02 mW        41.14 mW        <= 41.4 mW
+setup at SS (func)              +105.2 ps       +38.5 ps        >= 0
+hold at FF                      +7.9 ps         +10.7 ps        >= +7.9 ps
+cell area                       14,792.5 um2    14,727.2 um2    -
+router markers (ECO, sign-off)  0, 0            0, 0            none
+==============================  ==============  ==============  ==========
+
+The setup slack fell because the threshold recovery spends it: cells that
+keep 40 ps at SS go to RVT until paths stand at 30 ps.
+
+What was not met
+----------------
+
+- **Hold cells.** 3,935 against at most 2,200, 2,579 endpoints behind them
+  in trial R. Listed in ``signoff/pending`` with its attempts. The slip and
+  skew-buffer classes need the launch and capture gates on a common tree
+  net, which was not tried.
+- **Liberty check at SS**, one port group, above; listed in
+  ``signoff/pending``.

@@ -35,6 +35,9 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-21  6      routed, ECO    +105.2 ps (S)  0          +7.9 ps (S)  190 (A)   0 (0 S)     14,793 (S)  2026-12-21-release-1.1.rst
 2026-12-21  6      routed, ECO    +73.1 ps       0          n/a          n/a       0           not kept    2026-12-21-hold-clock-power.rst (D)
 2026-12-21  6      routed, ECO    +48.0 ps       0          +10.1 ps     n/a       0           not kept    2026-12-21-hold-clock-power.rst (I)
+2026-12-22  6      routed, ECO    +38.4 ps (S)   0          +8.0 ps (S)  n/a       0           not kept    2026-12-22-skew-power.rst (O)
+2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +7.5 ps (S)  n/a       0           not kept    2026-12-22-skew-power.rst (R)
+2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,727 (S)  2026-12-22-skew-power.rst (S)
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
