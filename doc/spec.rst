@@ -387,17 +387,22 @@ tree while it is built and then fed from a point of the register tree about
 60 ps earlier than the registers around them, so that the macros' 50 ps
 hold time is met without hold buffers on their 2,100 inputs.
 
-The registers right behind the data inputs that the tree clocks after the
-clock's mean arrival get leaves of their own, brought to the mean arrival,
-which the port budgets and sign-off's port skew take as the block's own.
-At the mean arrival each input still needs about 30 ps of delay at FF: 10
-ps of hold uncertainty, the 5% derates on two clock paths that share only
-the root, the hold time and the routed ECO's 10 ps margin. The flow can
-also move each clock gate on the tree by the shift that leaves the least
-hold delay, but that spread the core skew past 80 ps, so the gates stay
-where the tree puts them. The scan chains visit their leaves from the
-latest clock to the earliest, so that a shift between leaves never
-launches more than 8 ps before it captures.
+The SRAMs are hung on the tree first. Each clock gate whose registers'
+mean arrival lies more than 12 ps from the tree's mean at SS is then hooked
+to the tree net that brings them nearest the mean at both corners, since
+the tree builder balances gated branches only coarsely. The registers right
+behind the data inputs that the tree clocks after the clock's mean arrival
+get leaves of their own, brought to the mean arrival, which the port
+budgets and sign-off's port skew take as the block's own. At the mean
+arrival each input still needs about 30 ps of delay at FF: 10 ps of hold
+uncertainty, the 5% derates on two clock paths that share only the upper
+levels, the hold time and the routed ECO's margin, which aims at 12 ps
+(sign-off read +10.7 ps in the whole run of commit 239f22b). The flow can
+also move each clock gate by the shift that leaves the least hold delay,
+but that spread the core skew past 80 ps, so it is off. The leaves are
+BUFx12 in LVT and the levels above them in SLVT. The scan chains visit
+their leaves from the latest clock to the earliest, so that a shift between
+leaves never launches more than 8 ps before it captures.
 
 The Gray pointer buses and the elastic-buffer words are bounded at 800 ps
 from launch register to synchronizer, with clock latency ignored, against
