@@ -51,10 +51,12 @@ All in the clock-tree stage (``flow/cts.tcl``), the routed ECO
    12 ps from the tree's mean is hooked again, by a buffer at a tree net,
    where its registers come nearest the mean at both corners (the larger
    of the two misses, the FF miss scaled by the ratio of the means). A gate
-   stays where no tree net does better.
+   stays where no tree net does better. In trial S, 42 gates lay outside
+   the window; 37 were hooked again and 5 stayed.
 3. Port roots are judged at both corners in the same way. With the SRAMs
    hooked first, the packer's decoder inputs no longer lag the mean at FF
-   and get no leaves of their own; the lanes' input leaves remain.
+   and get no leaves of their own; lanes 0, 2 and 3 keep input leaves
+   under one root each (trial S).
 4. The ECO moves logic from SLVT and LVT to the RVT twin, of the same
    footprint and pins, where every pin of the cell keeps 40 ps of setup
    slack at SS; cells on paths that then fall under 30 ps go back, round
