@@ -1,6 +1,116 @@
 Lateen-BMP release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the ``lateen_bmp`` block of commit c3495e9. Its RTL adds clock
+gates in front of the registers that the power table shows loaded in few
+cycles (commits 2bb27ef and e409a8f, Lateen-BMP manual, section Power by
+class and unit). Its layout (trial S of the run record Core skew, logic
+power and hold cells for release 1.2) keeps the outline, pins and grid of
+1.1 and changes the clock tree and the routed ECO: the SRAMs are hung on the
+tree first, each gated branch whose registers lie more than 12 ps from the
+tree's mean at SS is hooked again to the mean, the leaves are BUFx12 in
+LVT, the routed ECO moves logic with setup room to RVT, and hold repair
+inserts only HB3xp67 and HB4xp67 at a margin of 12 ps. Every view below is
+rebuilt from that commit by ``make views``.
+
+The release run, ``signoff run signoff/lateen_bmp.toml --release`` by way
+of ``make signoff`` in a clean clone of commit c3495e9 into an empty build
+folder, ended SIGNOFF PASS with 30 checks passed and nothing open, and its 20
+recorded figures equal those of ``runs/signoff.csv``; the own checks of
+``make signoff`` passed in the same run, which took 105 minutes (run record Core skew, logic power and hold cells
+for release 1.2, section Release run). The whole run of commit 239f22b with
+``--record`` had ended SIGNOFF PASS on the same layout with 29 checks
+passed; commit c3495e9 differs from it in ``runs/signoff.csv``, the record
+and ``signoff/pending``.
+
+Views
+~~~~~
+
+The small views are committed in ``views/`` and sign-off shows that they
+equal the ones that it rebuilds (``[[rebuilt]]``, 6 of 6). The SHA-256 of
+the large views below is that of the release run's build, which the whole
+run's build and the working build of the same layout repeat byte for byte.
+
+==================  ================================  ===========  ================================================================
+view                file                              bytes        SHA-256
+==================  ================================  ===========  ================================================================
+Liberty, SS         ``views/lateen_bmp_slow.lib``     5,133,232    c83b554dbc9964b060211f90f7d8b086d8c099c1c7e21cc48f609ebc683f267b
+Liberty, TT         ``views/lateen_bmp_typical.lib``  5,025,243    249be1d778171faab330c1d1a1ce5c0052599100cd01cfdf4363be3d357b490c
+Liberty, FF         ``views/lateen_bmp_fast.lib``     4,940,867    8b39ff53c9f20b3ce6f084ae1ef1495d4e057c4b33949391840ac9df4f70f81e
+abstract LEF        ``views/lateen_bmp.lef``          322,572      76dba0d49fc4bacdf6f0da5ad5c7cf590eda07cb44e67d91bbe5bf6717efdf4c
+constraints, func   ``views/lateen_bmp_func.sdc``     18,850       23e13f9798ebeff1942c577d1b74954768f7ec27ee25317b08279c498c66ef58
+constraints, shift  ``views/lateen_bmp_shift.sdc``    17,975       97581105eea60719eb3dc549169b9704cbf9c8d7740f36609882f8273d55371f
+routed netlist      ``build/final/lateen_bmp.v``      14,733,728   52f38eba130ec6d9743ef273c1b48b1190fa3b4288d622d294324f605e06861f
+parasitics (SPEF)   ``build/final/lateen_bmp.spef``   132,741,457  024c28d88e3456492f251906b7b578b0ab726f95eb4bd451bb8d57495d4dbffb
+routed DEF          ``build/final/lateen_bmp.def``    186,451,350  b11a7eaba1a925bf787aa33992d5ce37f1959a39d0332c7890746f91534d4cf6
+GDS                 ``build/final/lateen_bmp.gds``    190,967,236  9806cf5cd308c4144c9644a6412c690663c9f4dd0444f5003b43a1a95bd3735e
+==================  ================================  ===========  ================================================================
+
+Figures
+~~~~~~~
+
+Sign-off's figures are those of the whole run of commit 239f22b, which the
+release run compares its own with; the make targets' figures are those of
+its own checks or of the working build of the same layout.
+
+===============================  ===================  =================================  =================================
+target                           limit                release 1.1                        release 1.2
+===============================  ===================  =================================  =================================
+throughput                       >= 377.9 bits/cycle  377.94                             377.94
+setup at SS                      >= 0                 +105.2 ps func, +147.1 ps shift    +38.5 ps func, +141.6 ps shift
+hold at FF                       >= 0                 +7.9 ps func, +7.9 ps shift        +10.7 ps func, +10.7 ps shift
+clock slew at registers, TT      <= 60 ps (goal 54)   56.68 ps                           47.91 ps
+core_clk insertion, skew (SS)    <= 350 ps, 80 ps     308.8 ps, 43.2 ps                  322.0 ps, 65.0 ps
+core_clk skew (FF)               <= 80 ps             43.2 ps                            39.5 ps
+port skew (SS)                   <= 47.05 ps          30.6 ps                            38.0 ps (core_clk)
+static IR drop per rail          <= 3%                1.25% (VSS), 1.07% (VDD)           1.70% (VSS), 1.56% (VDD)
+power in the workload, TT        estimate             171.0 mW, 125.0 mW SRAMs           166.1 mW, 125.0 mW SRAMs
+logic power (outside the SRAMs)  <= 41.4 mW (goal)    46.02 mW                           41.14 mW
+hold cells                       <= 2,200 (goal)      4,389 (282.3 um2)                  3,935 (348.6 um2)
+die area                         <= 74,661 um2        74,660 um2                         74,660 um2
+cell area                        -                    14,792.5 um2                       14,727.2 um2
+cells                            <= 104,000           89,799 placed, 76,564 synthesized  87,662 placed, 74,600 synthesized
+DRC, LVS, routing, electrical    clean                pass                               pass
+mutants caught                   26 of 30, 14 of 20   29 of 30, 19 of 20                 30 of 30, 19 of 20
+lines and branches covered       >= 90%               100%, 100%                         100%, 100%
+===============================  ===================  =================================  =================================
+
+The hand-off checks on the views, on the working build of the same layout:
+``make top-trial`` and ``make top-trial-flips`` route a single block, a
+column of four and the mirrored placements with no router marker, and
+``make pin-table-check`` finds the pins of 1.1. ``make liberty-check``
+passes at FF and fails at SS on one port group (below).
+
+Open items
+~~~~~~~~~~
+
+- Hold takes 3,935 cells (348.6 um2), against the goal of at most 2,200
+  (1.1: 4,389, 282.3 um2). 514 endpoints are the packer's decoder inputs,
+  which need about 30 ps at the mean arrival, and most of the rest join two
+  gated branches through short paths. Listed in ``signoff/pending``.
+- ``make liberty-check`` at SS: the SS model asks 13.3 ps more hold at
+  ``cfg_out_ready`` than the flat timing of the routed block (9.6 ps
+  allowed). On its worst path the timer that writes the models and the flat
+  check's timer read one conditional arc of an AO32x1 differently (23.2 ps
+  against 37.7 ps). The model is the pessimistic side for the top's hold.
+  Listed in ``signoff/pending``.
+- Setup at SS is +38.5 ps (1.1: +105.2 ps): the routed ECO's threshold
+  recovery spends slack down to 30 ps for power.
+- The SRAM views are typical only and the SRAMs have no layout, so SRAM
+  timing, power and the IR drop are estimates, and the GDS checks stop at
+  the SRAM pins.
+- The block has 32 scan chains of at most 794 flops where the plan has
+  twenty, and is 1.45 times the plan's 52,000 cells, so its outline is
+  larger than the plan's 250 um.
+- One mutant of sign-off's control draw survives in the skew buffers
+  (``rtl/skew_buffer.v:140``, the reset term of a write-address gate's
+  enable); the locked bench is not extended.
+- The kit has Verilog models of its R cells only, so the netlist
+  simulations use renamed copies for the L and SL cells.
+
 Release 1.1
 -----------
 

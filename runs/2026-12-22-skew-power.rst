@@ -270,3 +270,25 @@ What was not met
   net, which was not tried.
 - **Liberty check at SS**, one port group, above; listed in
   ``signoff/pending``.
+
+Release run
+-----------
+
+Commit c3495e9 (the whole run's ``runs/signoff.csv`` committed) was cloned
+into an empty checkout with ``build`` a link to an empty folder, and ``make
+signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` was run there. It exited 0
+after 105 minutes. The routed netlist, SPEF, DEF and GDS had the SHA-256 of
+the whole run's build (52f38eba130e, 024c28d88e34, b11a7eaba1a9,
+9806cf5cd308), and the views equal those of ``views/``.
+
+.. code-block:: text
+
+   PASS  clocks       34 of 34 items passed, 4535 s
+   PASS  routing      5 of 5 items passed, 5207 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lateen_bmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed in the same run (ir-sources-check, check-floorplan,
+clock-report, gray-report, vt-share, sim-scan, sim-reset,
+sim-reset-netlist). It is recorded as release 1.2 in the release notes.
