@@ -23,8 +23,8 @@ $(VIEW_LAYOUT): $(filter-out $(wildcard $(VIEW_LAYOUT_FILES)),$(VIEW_LAYOUT_FILE
 
 # one timer session a corner: the Liberty and each mode's mean clock arrivals
 $(FINAL_DIR)/lateen_bmp_%.lib $(FINAL_DIR)/lateen_bmp_arrivals_%.txt: \
-    $(call inputs,flow/views.tcl $(PNR_COMMON) constraints/lateen_bmp.views.sdc $(VIEW_CONSTRAINTS)) $(VIEW_LAYOUT)
-	VIEW_CORNER=$* VIEW_SDC=constraints/lateen_bmp.views.sdc $(VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
+    $(call inputs,flow/views.tcl tools/views_timer.tcl $(PNR_COMMON) constraints/lateen_bmp.views.sdc $(VIEW_CONSTRAINTS)) $(VIEW_LAYOUT)
+	VIEW_CORNER=$* VIEW_SDC=constraints/lateen_bmp.views.sdc VIEW_TIMER_TCL=tools/views_timer.tcl $(VIEW_RUN) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null || \
 	  { tail -n 20 $(PNR_DIR)/views_$*.log; exit 1; }
 	@sed -i -e "1s|.*|/* lateen_bmp at the $* corner, written by flow/views.tcl from $(VIEW_LAYOUT_NAME) */|" \
 	  -e 's|/\* Early times stand in the groups with an sdf_cond. \*/|/* the groups with an sdf_cond hold the early times */|' $(FINAL_DIR)/lateen_bmp_$*.lib
