@@ -22,6 +22,11 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $final/$design.spef
 
+# the timer's settings for the models, kept beside the tool's other files
+if {[info exists ::env(VIEW_TIMER_TCL)]} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 write_timing_model -library_name ${design}_$corner $final/${design}_$corner.lib
 
 # Each clock's mean arrival at the registers in each mode, with the ports' drivers, and the early and
