@@ -37,7 +37,11 @@ netlist, its parasitics and the GDS. ``make views-commit`` copies the
 Liberty models, the abstract and the constraints to ``views/``. The Liberty
 models are written from the routed block with its extracted parasitics and
 the functional clocks, one corner in a session, because with several
-corners loaded the fast model took the slow clock-to-output delays. The
+corners loaded the fast model took the slow clock-to-output delays, and
+with each gate input timed on its own, as sign-off's timer times the flat
+block: read as switching together, two inputs on one net had taken up to
+15 ps off a gate's early delay, and the SS model had asked 13.3 ps more
+hold at ``cfg_out_ready`` than flat timing. The
 mode constraints stand alone and source nothing. Each holds the mean clock
 arrivals of the layout at the three corners, with the early and late
 arrival at the register nearest each mean, and a top selects the corner by
@@ -271,7 +275,8 @@ uncertainty, and needs no budget of the block's.
 
 With sharp edges and no load, the worst checks and the spread of the
 clock-to-output delays of each group in the models of the final layout
-(``views/``, commit 239f22b), as ``make liberty-table`` reads them, are:
+(``views/``, commit e343d23; the models of commit 239f22b give the same
+table), as ``make liberty-table`` reads them, are:
 
 ===================================  ===================  ===================  ===================
 inputs                               SS, setup and hold   TT, setup and hold   FF, setup and hold
@@ -442,12 +447,15 @@ Open items
 ----------
 
 - The whole sign-off run of commit 239f22b ended SIGNOFF PASS (run record
-  Core skew, logic power and hold cells for release 1.2). ``signoff/pending``
-  lists two items of the project's own: the hold cells (3,935 against at
-  most 2,200) and ``make liberty-check`` at SS, where the model asks 13.3 ps
-  more hold at ``cfg_out_ready`` than flat timing does (9.6 ps allowed).
-  The model is the pessimistic side there; every other port group of the
-  models passes at SS and FF. The clock slew at TT is 47.9 ps in that run.
+  Core skew, logic power and hold cells for release 1.2), and so did that
+  of commit e343d23, which writes the Liberty models again on the same
+  layout (run record Liberty views read one input at a time, and release
+  1.2.1). ``signoff/pending`` lists one item of the project's own: the
+  hold cells (3,935 against at most 2,200). ``make liberty-check`` passes
+  every port group at SS and FF since the models are written with each
+  gate input read on its own, as sign-off's timer reads them; before, the
+  SS model asked 13.3 ps more hold at ``cfg_out_ready`` than flat timing.
+  The clock slew at TT is 47.9 ps.
 - The SRAM cells are empty in the GDS, as the kit has no layout for them.
   The top's DRC sees the block's wires up to the SRAM pins and nothing
   inside the SRAMs.
