@@ -1,6 +1,79 @@
 Lateen-BMP release notes
 ========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the ``lateen_bmp`` block of commit 9d21157. It is release
+1.2 with its Liberty models written again: the sessions that write them
+time each input of a gate on its own, as sign-off's timer times the flat
+block, where they had read two inputs on one net as switching together and
+taken up to 15 ps off the gate's early delay. The SS model of 1.2 asked
+13.3 ps more hold at ``cfg_out_ready`` than flat timing of the routed block
+(9.6 ps allowed); in 1.2.1 the gap is -1.8 ps, and ``make liberty-check``
+passes every port group at SS and FF (run record Liberty views read one
+input at a time, and release 1.2.1). The RTL, the layout, the netlist, the
+parasitics, the GDS, the abstract LEF and the mode constraints are those of
+1.2, byte for byte. Every view below is rebuilt from that commit by ``make
+views``.
+
+The release run, ``signoff run signoff/lateen_bmp.toml --release`` by way
+of ``make signoff`` in a clean clone of commit 9d21157 into an empty build
+folder, ended SIGNOFF PASS with 30 checks passed and nothing open, and its
+20 recorded figures equal those of ``runs/signoff.csv``; the own checks of
+``make signoff`` passed in the same run, which took 56 minutes (run record
+Liberty views read one input at a time, and release 1.2.1, section
+Release run). The whole run of commit e343d23 with ``--record`` had ended
+SIGNOFF PASS with 29 checks passed and written a ``runs/signoff.csv``
+equal to the committed one; commit 9d21157 differs from it in the run
+record, the integration notes and the tools' notes.
+
+Views
+~~~~~
+
+The small views are committed in ``views/`` and sign-off shows that they
+equal the ones that it rebuilds (``[[rebuilt]]``, 6 of 6). The SHA-256 of
+the large views below is that of the release run's build, which the whole
+run's build and the working build of the same layout repeat byte for byte.
+Only the three Liberty files differ from release 1.2.
+
+==================  ================================  ===========  ================================================================
+view                file                              bytes        SHA-256
+==================  ================================  ===========  ================================================================
+Liberty, SS         ``views/lateen_bmp_slow.lib``     5,133,318    db1260be1ed9d18473e5f8429abfdc34b4f13e94095bd6e834c02d728b462de5
+Liberty, TT         ``views/lateen_bmp_typical.lib``  5,025,303    fa5b72c82f47af9f0b5d89602b7170a176b26cc1a11c529922e9d75cf85c9df4
+Liberty, FF         ``views/lateen_bmp_fast.lib``     4,940,797    423b050d42f57cce50648209f91c8fedbcf21e25e5f307a00a46482a345a94ec
+abstract LEF        ``views/lateen_bmp.lef``          322,572      76dba0d49fc4bacdf6f0da5ad5c7cf590eda07cb44e67d91bbe5bf6717efdf4c
+constraints, func   ``views/lateen_bmp_func.sdc``     18,850       23e13f9798ebeff1942c577d1b74954768f7ec27ee25317b08279c498c66ef58
+constraints, shift  ``views/lateen_bmp_shift.sdc``    17,975       97581105eea60719eb3dc549169b9704cbf9c8d7740f36609882f8273d55371f
+routed netlist      ``build/final/lateen_bmp.v``      14,733,728   52f38eba130ec6d9743ef273c1b48b1190fa3b4288d622d294324f605e06861f
+parasitics (SPEF)   ``build/final/lateen_bmp.spef``   132,741,457  024c28d88e3456492f251906b7b578b0ab726f95eb4bd451bb8d57495d4dbffb
+routed DEF          ``build/final/lateen_bmp.def``    186,451,350  b11a7eaba1a925bf787aa33992d5ce37f1959a39d0332c7890746f91534d4cf6
+GDS                 ``build/final/lateen_bmp.gds``    190,967,236  9806cf5cd308c4144c9644a6412c690663c9f4dd0444f5003b43a1a95bd3735e
+==================  ================================  ===========  ================================================================
+
+Figures
+~~~~~~~
+
+Sign-off's figures are those of 1.2 in both whole runs (commits 239f22b and
+e343d23) and in the release run. Only the Liberty models and the Liberty
+check differ:
+
+==============================================  ==========================  ==========================
+item                                            release 1.2                 release 1.2.1
+==============================================  ==========================  ==========================
+Liberty check, SS                               FAIL at ``cfg_out_ready``   pass
+hold gap at ``cfg_out_ready``, SS (allowed)     +13.3 ps (9.6 ps)           -1.8 ps (9.6 ps)
+Liberty check, FF                               pass                        pass
+Liberty files, SS / TT / FF                     as in 1.2                   1,593 / 3,633 / 4,463 lines changed
+``signoff/pending``                             hold cells, Liberty check   hold cells
+==============================================  ==========================  ==========================
+
+Open items
+~~~~~~~~~~
+
+Those of release 1.2 below, without the Liberty check.
+
 Release 1.2
 -----------
 

@@ -112,3 +112,64 @@ IR drop 1.70% (11.9 mV), cell area 14,727.2 um2, 87,662 placed cells. The
 own checks passed in the same run: ir-sources-check, check-floorplan,
 clock-report, gray-report, vt-share, sim-scan, sim-reset,
 sim-reset-netlist.
+
+Two probes of the hold cells
+----------------------------
+
+Two layouts were made from the placement of main in a copy of the working
+build (``make final``, the default 4 layout and 8 routing threads, beside
+the release run), to see whether the cause of the views' miss, or the
+delay of each hold cell, sets the count of hold cells. Neither is
+committed.
+
+==========================================  ==========  ============  ============  =====================
+layout                                      hold cells  CTS stage     routed ECO    setup at SS, routed
+==========================================  ==========  ============  ============  =====================
+trial S (main)                              3,935       14 + 1,453    2,394         +108.8 ps
+gate inputs read one at a time in every     3,926       15 + 1,449    2,413         not read
+stage (the views' setting)
+HB4xp67 alone as the hold cell              3,868 HB4   14 + 1,450    2,418         +54.4 ps
+==========================================  ==========  ============  ============  =====================
+
+The columns are ``make hold-cells`` on the routed DEF, the hold buffers
+that the clock-tree stage's two repairs and the routed ECO's repair
+report, and the flow's own setup slack at SS once routed, before the ECO.
+Trial S's hold cells are 3,578 HB3xp67 and 270 HB4xp67, all RVT, besides
+87 earlier cells.
+
+- Timing joint inputs one at a time changes the count by 9: few hold paths
+  run through a gate whose inputs share a net.
+- With HB4xp67 alone, each cell giving about a third more delay than
+  HB3xp67, the count stays where it was (3,868 cells against 3,848 of HB3
+  and HB4), and the routed setup at SS loses 54 ps. The count follows the
+  number of endpoints that need any delay (2,606 behind hold cells in
+  ``make hold-trace`` on main), at one to two cells each, not the delay of
+  the cell. What sets that number is the clock side: the packer's 514
+  decoder inputs, and the short paths between gated branches of the symbol
+  slip, the skew buffers and the block buffer (record "Core skew, logic
+  power and hold cells for release 1.2", section Hold cells by cause).
+
+Release run
+-----------
+
+Commit 9d21157 (this record up to the whole run, with ``runs/signoff.csv``
+unchanged) was cloned into an empty checkout with ``build`` a link to an
+empty folder, and ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14``
+was run there. It exited 0 after 56 minutes (the two probes above ran
+beside it for part of the time). The routed netlist, SPEF, DEF and GDS had
+the SHA-256 of release 1.2 (52f38eba130e, 024c28d88e34, b11a7eaba1a9,
+9806cf5cd308), and every view of the build equalled ``views/``.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 8 s
+   PASS  slack        42 of 42 items passed, 1167 s
+   PASS  clocks       34 of 34 items passed, 2357 s
+   PASS  routing      5 of 5 items passed, 2794 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lateen_bmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed in the same run (ir-sources-check, check-floorplan,
+clock-report, gray-report, vt-share, sim-scan, sim-reset,
+sim-reset-netlist). It is recorded as release 1.2.1 in the release notes.
