@@ -172,4 +172,5 @@ the SHA-256 of release 1.2 (52f38eba130e, 024c28d88e34, b11a7eaba1a9,
 
 The own checks passed in the same run (ir-sources-check, check-floorplan,
 clock-report, gray-report, vt-share, sim-scan, sim-reset,
-sim-reset-netlist). It is recorded as release 1.2.1 in the release notes.
+sim-reset-netlist). ``make liberty-check`` in the release run's build, after the run, passes
+at SS and FF. It is recorded as release 1.2.1 in the release notes.
