@@ -109,3 +109,11 @@ in 821 s: synth 63 s, place 85 s, pnr-gate 8 s, equiv-placed 64 s
 (equivalent), check-floorplan 9 s (34 of 34), early 568 s,
 sim-random-sync 262 s, bench 393 s, coverage 428 s, mutants 731 s
 (survivor 91 alone).
+
+On a clean clone of commit 11d8f42 (release 1.2.1's records, the views'
+timer file) with an empty ``HOME`` and a bare environment, at the committed
+pins, on an otherwise idle machine, it passed 10 of 10 in 401 s (6 minutes
+41 seconds in all): synth 21 s, place 28 s, pnr-gate 4 s, equiv-placed
+21 s, check-floorplan 5 s, early 273 s, sim-random-sync 119 s, bench
+198 s, coverage 203 s, mutants 400 s (survivor 91 alone). The lanes took
+322 s (layout), 401 s (bench) and 400 s (mutants).
