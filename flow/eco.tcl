@@ -163,6 +163,116 @@ route_in_box {
 }
 puts "router violations: [router_markers $results/10_eco.drc.rpt]"
 
+# Hold cells with room, read on the routed wires of the ECO's own cells
+# The repair above reads the parasitics from before its cells and wires, and gives most endpoints
+# more delay than the margin asks: on trial S the median hold cell of the ECO kept 48 to 53 ps of
+# slack at FF once routed, where an HB3xp67 gives some 30 ps. So the routed block is extracted
+# again, and each hold cell whose worst early path keeps the margin without the cell's own delay
+# at every corner is taken out, the roomiest first, one at a time on the timing that the earlier
+# ones left. An endpoint that then stands under the margin gets one hold cell at its pin, and the
+# changed nets are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/10_eco_first.spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $results/10_eco_first.spef
+}
+report_corners "routed with the ECO's hold cells"
+
+# the least slack over the corners that a hold cell's worst early path keeps without the cell's delay
+proc hold_room {name} {
+  set room ""
+  foreach scene {slow fast typical} {
+    set ends [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $scene]
+    if {![llength $ends]} {
+      return ""
+    }
+    set end [lindex $ends 0]
+    set delay ""
+    set previous ""
+    foreach point [get_property $end points] {
+      set arrival [get_property $point arrival]
+      if {[get_full_name [get_property $point pin]] eq "$name/Y"} {
+        set delay [expr {$arrival - $previous}]
+        break
+      }
+      set previous $arrival
+    }
+    if {$delay eq "" || $previous eq ""} {
+      return ""
+    }
+    set left [expr {[get_property $end slack] - $delay}]
+    if {$room eq "" || $left < $room} {
+      set room $left
+    }
+  }
+  return $room
+}
+
+set released {}
+set hold_total 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^hold[0-9]+$} $name] || ![string match HB*xp67_ASAP7* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr hold_total
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {$slack >= $eco_hold_margin + $eco_hold_release_guard} {
+    lappend candidates [list $name $slack]
+  }
+}
+# one at a time, the roomiest first, each judged on the timing that the earlier ones left
+global_route -start_incremental
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  if {[get_property [get_pins $name/Y] slack_min] < $eco_hold_margin + $eco_hold_release_guard} {
+    continue
+  }
+  set room [hold_room $name]
+  if {$room eq "" || $room < $eco_hold_margin + $eco_hold_release_guard} {
+    continue
+  }
+  remove_buffers $name
+  lappend released $name
+}
+puts "hold cells with room: [llength $released] of $hold_total released"
+report_corners "after hold cell release"
+# Endpoints that the release left under the margin get one hold cell each, right at the pin: the
+# repair, run here, put 1,305 cells in for 22 endpoints that stood 3 ps under the margin.
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach scene {slow fast typical} {
+    foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -scenes $scene -group_path_count 5000 \
+        -endpoint_path_count 1] {
+      lappend pins [get_full_name [get_property $end endpoint]]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $eco_hold_mend_cell -load_pins [get_pins $pin] -buffer_name hold -net_name hold_net
+    incr mended
+  }
+  puts "hold mend round $round: [llength $pins] endpoints"
+}
+puts "hold cells put back at endpoints: $mended"
+report_corners "after the hold mend"
+if {[llength $released] || $mended} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  route_in_box {
+    detailed_route -output_drc $results/10_eco.drc.rpt -or_seed $droute_seed -verbose 1
+  }
+  puts "router violations after the release: [router_markers $results/10_eco.drc.rpt]"
+} else {
+  global_route -end_incremental
+}
+
 filler_placement $droute_fill_cells
 global_connect
 check_placement

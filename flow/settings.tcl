@@ -127,6 +127,10 @@ set droute_seed 1
 # The ECO's hold repair reads the parasitics from before its own cells and wires: aiming at 10 ps,
 # trial R read +7.5 ps at FF in sign-off (a lane's scan input), under the +7.9 ps of release 1.1
 set eco_hold_margin 12
+# a hold cell goes only where its paths keep this much over the margin without it, for the wires
+# that the router changes
+set eco_hold_release_guard 3
+set eco_hold_mend_cell HB3xp67_ASAP7_75t_R
 # 10% under the specification's 60 ps at TT, less 4 ps for what the ECO and extraction change
 set eco_clock_slew 50
 set eco_clock_upsize {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
