@@ -1,33 +1,33 @@
 # shift mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.shift.sdc
-# layout 10_eco.odb e5b6ae34a52e, lateen_bmp.spef 024c28d88e34, lateen_bmp.v 52f38eba130e
+# layout 10_eco.odb c73c7a99bec4, lateen_bmp.spef d5a93b3374f9, lateen_bmp.v 212ff58723ed
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    160.134  145.829  174.441  u_rx0.slot[0].word[80]$_DFF_P_/CLK
+#   SS     rx_clk0    160.133  145.892  174.383  u_rx0.slot[0].word[10]$_DFF_P_/CLK
 #   SS     rx_clk1    176.858  161.121  192.589  u_rx1.slot[5].word[90]$_DFF_P_/CLK
-#   SS     rx_clk2    170.041  155.096  184.996  u_rx2.slot[4].word[12]$_DFF_P_/CLK
-#   SS     rx_clk3    189.850  173.964  205.734  u_rx3.slot[0].word[76]$_DFF_P_/CLK
-#   SS     core_clk   287.163  264.432  309.893  u_skew2.g_macro[0].second_word[38]$_DFF_P_/CLK
-#   TT     rx_clk0    115.513  105.508  125.530  u_rx0.slot[2].word[21]$_DFF_P_/CLK
+#   SS     rx_clk2    170.031  155.118  184.936  u_rx2.slot[4].word[4]$_DFF_P_/CLK
+#   SS     rx_clk3    189.847  173.927  205.767  u_rx3.slot[5].word[39]$_DFF_P_/CLK
+#   SS     core_clk   287.157  264.427  309.887  u_skew2.g_macro[0].second_word[38]$_DFF_P_/CLK
+#   TT     rx_clk0    115.513  105.506  125.528  u_rx0.slot[2].word[21]$_DFF_P_/CLK
 #   TT     rx_clk1    133.059  121.473  144.647  u_rx1.slot[0].word[26]$_DFF_P_/CLK
-#   TT     rx_clk2    124.966  114.414  135.540  u_rx2.slot[0].word[21]$_DFF_P_/CLK
-#   TT     rx_clk3    137.198  126.060  148.337  u_rx3.slot[0].word[71]$_DFF_P_/CLK
-#   TT     core_clk   223.821  207.144  240.496  u_align2.g_stream[2].symbols[102]$_DFFE_PP_/CLK
-#   FF     rx_clk0     92.212   84.482   99.923  u_rx0.slot[1].word[49]$_DFF_P_/CLK
+#   TT     rx_clk2    124.959  114.410  135.536  u_rx2.slot[0].word[21]$_DFF_P_/CLK
+#   TT     rx_clk3    137.195  126.059  148.336  u_rx3.slot[0].word[71]$_DFF_P_/CLK
+#   TT     core_clk   223.817  206.920  240.714  u_skew0.g_macro[0].second_word[85]$_DFF_P_/CLK
+#   FF     rx_clk0     92.212   84.482   99.922  u_rx0.slot[1].word[49]$_DFF_P_/CLK
 #   FF     rx_clk1    109.835  100.777  118.887  u_rx1.slot[1].word[77]$_DFF_P_/CLK
-#   FF     rx_clk2    101.657   93.370  109.943  u_rx2.slot[4].word[15]$_DFF_P_/CLK
-#   FF     rx_clk3    110.157  101.322  118.981  u_rx3.slot[2].word[51]$_DFF_P_/CLK
-#   FF     core_clk   189.906  175.173  204.638  u_packer.residue[409]$_DFF_P_/CLK
+#   FF     rx_clk2    101.652   93.366  109.940  u_rx2.slot[4].word[15]$_DFF_P_/CLK
+#   FF     rx_clk3    110.155  101.327  118.986  u_rx3.slot[2].word[51]$_DFF_P_/CLK
+#   FF     core_clk   189.903  175.833  203.974  u_skew2.g_stream[3].hold[34]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {145.829 174.441} rx_clk1 {161.121 192.589} rx_clk2 {155.096 184.996} rx_clk3 {173.964 205.734} core_clk {264.432 309.893}}
-  TT {rx_clk0 {105.508 125.530} rx_clk1 {121.473 144.647} rx_clk2 {114.414 135.540} rx_clk3 {126.060 148.337} core_clk {207.144 240.496}}
-  FF {rx_clk0 {84.482 99.923} rx_clk1 {100.777 118.887} rx_clk2 {93.370 109.943} rx_clk3 {101.322 118.981} core_clk {175.173 204.638}}
+  SS {rx_clk0 {145.892 174.383} rx_clk1 {161.121 192.589} rx_clk2 {155.118 184.936} rx_clk3 {173.927 205.767} core_clk {264.427 309.887}}
+  TT {rx_clk0 {105.506 125.528} rx_clk1 {121.473 144.647} rx_clk2 {114.410 135.536} rx_clk3 {126.059 148.336} core_clk {206.920 240.714}}
+  FF {rx_clk0 {84.482 99.922} rx_clk1 {100.777 118.887} rx_clk2 {93.366 109.940} rx_clk3 {101.327 118.986} core_clk {175.833 203.974}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
