@@ -1,6 +1,103 @@
 Lateen-BMP release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the ``lateen_bmp`` block of commit a6262e9. It is release
+1.2.1 with the hold cells that the routed block does not need taken out:
+after its hold repair and detailed route, the routed ECO extracts the block
+again and removes each hold cell whose worst early path keeps the 12 ps
+margin and 3 ps more without it at every corner, the roomiest first, one at
+a time; an endpoint then under the margin gets one HB3xp67 at its pin, and
+the changed nets are routed again (trial T of the run record Hold cells
+with room after routing). The RTL, placement, clock trees, scan chains,
+grid, pins and outline are those of 1.2.1. The hold cells fall from 3,935
+(348.6 um2) to 2,748 (244.4 um2), still over the goal of 2,200. Every view
+below is rebuilt from that commit by ``make views``.
+
+The release run, ``signoff run signoff/lateen_bmp.toml --release`` by way
+of ``make signoff`` in a clean clone of commit a6262e9 into an empty build
+folder, ended SIGNOFF PASS with 30 checks passed and nothing open, and its
+20 recorded figures equal those of ``runs/signoff.csv``; the own checks of
+``make signoff`` passed in the same run, which took 52 minutes (run record
+Hold cells with room after routing, section Release run). The whole run of
+commit c85d66a with ``--record`` had ended SIGNOFF PASS on the same layout
+with 29 checks passed; commit a6262e9 differs from it in
+``runs/signoff.csv``, the record, the power and current tables, the routed
+picture and ``signoff/pending``.
+
+Views
+~~~~~
+
+The small views are committed in ``views/`` and sign-off shows that they
+equal the ones that it rebuilds (``[[rebuilt]]``, 6 of 6). The SHA-256 of
+the large views below is that of the release run's build, which the whole
+run's build and the working build of the same layout repeat byte for byte.
+
+==================  ================================  ===========  ================================================================
+view                file                              bytes        SHA-256
+==================  ================================  ===========  ================================================================
+Liberty, SS         ``views/lateen_bmp_slow.lib``     5,132,668    3935b17841627cad638f1e5abf7cb77f43d9e8e7db9830403ab48dbd6a3740e3
+Liberty, TT         ``views/lateen_bmp_typical.lib``  5,031,811    3c8d9745837bb141c6c07787e7ac3dd3f492d7bbee9d741ab5008015d4e0e36e
+Liberty, FF         ``views/lateen_bmp_fast.lib``     4,950,686    02ad8aaf00da8f7c2b059b3e801b172858309720426465ab5557eec2322badab
+abstract LEF        ``views/lateen_bmp.lef``          322,572      1da7f165dfcb5ec2344df4229551fbad5c41f20887da7a60a092721a6b67d0b0
+constraints, func   ``views/lateen_bmp_func.sdc``     18,855       c128b7cdc982a42afd8e13d2c595f7b2adf7668c4f3a97ffd1e6dcacf9a425b6
+constraints, shift  ``views/lateen_bmp_shift.sdc``    17,980       e8e692415448777c7de716590d42ea4c730af07241fe77b90560bde472feb55e
+routed netlist      ``build/final/lateen_bmp.v``      14,637,911   212ff58723ed7c42b444cd6d85088ef119931a3bb3b77baaa8c3d15872e9d1f1
+parasitics (SPEF)   ``build/final/lateen_bmp.spef``   132,362,296  d5a93b3374f912bffba48ce45b3ea5c112a96e50aa9c7b0286836491d80e5c27
+routed DEF          ``build/final/lateen_bmp.def``    186,277,504  632b3c0b2888691dff726dfb3a026305df8960ff85c2931ef5dca6954fbd88aa
+GDS                 ``build/final/lateen_bmp.gds``    190,754,164  53f5d35587739495bc4d68c704a248d1ff2038bdf6b01e6ef4abd30f3ab19e16
+==================  ================================  ===========  ================================================================
+
+Figures
+~~~~~~~
+
+Sign-off's figures are those of the whole run of commit c85d66a, which the
+release run compares its own with; the make targets' figures are those of
+its own checks or of the working build of the same layout.
+
+=================================  ===================  =================================  =================================
+target                             limit                release 1.2.1                      release 1.3
+=================================  ===================  =================================  =================================
+throughput                         >= 377.9 bits/cycle  377.94                             377.94
+setup at SS                        >= 0                 +38.5 ps func, +141.6 ps shift     +38.5 ps func, +141.6 ps shift
+hold at FF                         >= 0                 +10.7 ps func, +10.7 ps shift      +10.7 ps func, +10.7 ps shift
+hold at SS                         >= 0                 +34.9 ps                           +20.7 ps
+clock slew at registers, TT        <= 60 ps (goal 54)   47.91 ps                           47.91 ps
+core_clk insertion, skew (SS)      <= 350 ps, 80 ps     322.0 ps, 65.0 ps                  322.0 ps, 65.0 ps
+port skew (SS)                     <= 47.05 ps          38.0 ps                            38.0 ps
+static IR drop per rail            <= 3%                1.70% (VSS), 1.56% (VDD)           1.70% (VSS), 1.55% (VDD)
+power in the workload, TT          estimate             166.1 mW, 125.0 mW SRAMs           166.0 mW, 125.0 mW SRAMs
+logic power (outside the SRAMs)    <= 41.4 mW (goal)    41.14 mW                           41.03 mW
+hold cells                         <= 2,200 (goal)      3,935 (348.6 um2)                  2,748 (244.4 um2)
+cell area                          -                    14,727.2 um2                       14,623.0 um2
+cells                              <= 104,000           87,662 placed, 74,600 synthesized  86,475 placed, 74,600 synthesized
+DRC, LVS, routing, electrical      clean                pass                               pass
+mutants caught                     26 of 30, 14 of 20   30 of 30, 19 of 20                 30 of 30, 19 of 20
+lines and branches covered         >= 90%               100%, 100%                         100%, 100%
+=================================  ===================  =================================  =================================
+
+The hand-off checks on the views of 1.3, in the working build of the same
+layout: ``make liberty-check`` passes every port group at SS and FF, ``make
+top-trial`` and ``make top-trial-flips`` route a single block, a column of
+four and the mirrored placements with no router marker, and ``make
+pin-table-check`` finds the pins of 1.2.1. With fewer hold cells on the
+lane inputs, the lanes' setup checks in the SS model fall from 123.9 ps to
+73.6 ps, and the hold checks of the decoder's block inputs rise from
+179.5 ps to 195.8 ps (integration notes, section Timing).
+
+Open items
+~~~~~~~~~~
+
+- Hold takes 2,748 cells (244.4 um2), against the goal of at most 2,200.
+  What is left is about one cell at each endpoint that needs any delay:
+  767 at the packer's 514 decoder inputs, and most of the rest where two
+  gated branches trade data through short paths. Listed in
+  ``signoff/pending`` with its four attempts.
+- The others of release 1.2 below, without the Liberty check, which
+  release 1.2.1 closed.
+
 Release 1.2.1
 -------------
 

@@ -146,3 +146,26 @@ section Power by class and unit (``make power-table`` on this run): the
 hold cells draw 0.43 mW where they drew 0.54 mW, and every other class is
 unchanged. Hold cells stay the one open item of ``signoff/pending``, now at
 2,748 against the goal of 2,200, with this as its fourth attempt.
+
+Release run
+-----------
+
+Commit a6262e9 (the whole run's ``runs/signoff.csv`` committed) was cloned
+into an empty checkout with ``build`` a link to an empty folder, and ``make
+signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=14`` was run there. It exited 0
+after 52 minutes. The routed netlist, SPEF, DEF and GDS had the SHA-256 of
+the whole run's build (212ff58723ed, d5a93b3374f9, 632b3c0b2888,
+53f5d3558773), and every view of the build equalled ``views/``.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  clocks       34 of 34 items passed, 2300 s
+   PASS  routing      5 of 5 items passed, 2637 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lateen_bmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed in the same run (ir-sources-check, check-floorplan,
+clock-report, gray-report, vt-share, sim-scan, sim-reset,
+sim-reset-netlist). It is recorded as release 1.3 in the release notes.

@@ -39,6 +39,7 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +7.5 ps (S)  n/a       0           not kept    2026-12-22-skew-power.rst (R)
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,727 (S)  2026-12-22-skew-power.rst (S)
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,727 (S)  2026-12-22-liberty-views.rst
+2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,623 (S)  2026-12-22-hold-release.rst (T)
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
