@@ -169,3 +169,12 @@ the whole run's build (212ff58723ed, d5a93b3374f9, 632b3c0b2888,
 The own checks passed in the same run (ir-sources-check, check-floorplan,
 clock-report, gray-report, vt-share, sim-scan, sim-reset,
 sim-reset-netlist). It is recorded as release 1.3 in the release notes.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 2e65ad8 with an empty ``HOME`` and a
+bare environment, at the committed pins, on an otherwise idle machine,
+passed 10 of 10 in 316 s: synth 19 s, place 28 s, pnr-gate 3 s,
+equiv-placed 17 s, check-floorplan 3 s, early 189 s, sim-random-sync 84 s,
+bench 150 s, coverage 165 s, mutants 312 s.
