@@ -12,7 +12,8 @@ module block_buffer (
   output reg          frm_valid,
   output reg  [7:0]   fill_words,
   output reg          primed,
-  output reg          underflow
+  output reg          underflow,
+  output reg          overflow
 );
 
   reg          pull;
@@ -21,11 +22,15 @@ module block_buffer (
   reg  [1:0]   answer_bank;
 
   wire         keep;
+  wire         no_room;
+  wire         refuse;
+  wire [1:0]   take_count;
   wire         first_present;
   wire         second_present;
   wire [1:0]   take_first;
   wire [1:0]   take_second;
   wire [1:0]   bank_ready;
+  wire [1:0]   staging_full;
   wire         pull_live;
   wire         read_now;
   wire [1:0]   read_hit;
@@ -35,9 +40,17 @@ module block_buffer (
 
   assign keep = rst_n & aligned;
 
+  // A word that finds no room is refused, and so is every word after it until the loss of alignment
+  // empties the buffer. The room is judged before the cycle's read, so that no read decision
+  // lengthens the path into the staging registers.
+  assign no_room = ((fill_words == 8'd128) & (word_count != 2'd0))
+                 | ((fill_words == 8'd127) & word_count[1]);
+  assign refuse = no_room | overflow;
+  assign take_count = refuse ? 2'd0 : word_count;
+
   // incoming words by bank
-  assign first_present = word_count[0] | word_count[1];
-  assign second_present = word_count[1];
+  assign first_present = take_count[0] | take_count[1];
+  assign second_present = take_count[1];
 
   assign take_first[0] = aligned & first_present & ~write_bank;
   assign take_first[1] = aligned & first_present & write_bank;
@@ -64,16 +77,18 @@ module block_buffer (
       write_bank <= 1'b0;
       read_bank <= 1'b0;
       underflow <= 1'b0;
+      overflow <= 1'b0;
     end
     else begin
-      write_bank <= write_bank ^ word_count[0];
+      write_bank <= write_bank ^ take_count[0];
       read_bank <= read_bank ^ read_now;
       underflow <= pull_live & ~read_now;
+      overflow <= overflow | no_room | (|staging_full);
     end
   end
 
   // fill and priming
-  assign words_in = {6'd0, word_count};
+  assign words_in = {6'd0, take_count};
 
   always @(posedge clk) begin
     if (!keep) begin
@@ -112,6 +127,10 @@ module block_buffer (
       assign push = take_first[bank] | take_second[bank];
       assign drain = (queued != 2'd0) & ~read_hit[bank];
       assign bank_ready[bank] = stored != 7'd0;
+
+      // A bank stores a staged word only in a cycle without a read, so reads in every cycle can fill
+      // its staging. A word that then finds no staging register is lost like one that finds no room.
+      assign staging_full[bank] = push & (queued == 2'd2) & ~drain;
 
       always @(posedge clk) begin
         if (!keep) begin

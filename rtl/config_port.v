@@ -398,7 +398,9 @@ module config_port (
       out_data <= read_value;
   end
 
-  assign cfg_in_ready = in_ready;
+  // The internal reset asserts without a clock edge, while in_ready clears only at the next one, so
+  // the port would take a word at the first edge of a reset into logic that is already cleared.
+  assign cfg_in_ready = in_ready & rst_n;
   assign cfg_out_data = out_data;
   assign cfg_out_valid = out_valid;
   assign cfg_out_last = out_last;

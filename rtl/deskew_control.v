@@ -11,6 +11,7 @@ module deskew_control (
   input  wire [3:0]  sb_overflow,
   input  wire [3:0]  lock_lost,
   input  wire [3:0]  elastic_overflow,
+  input  wire        buffer_overflow,
   input  wire        force_realign,
   input  wire [15:0] rd_marker,
   input  wire [63:0] rd_marker_pos,
@@ -140,7 +141,7 @@ module deskew_control (
 
   // alignment
   assign loss = aligned_q & (~(&lane_ready) | ~(&stream_locked) | (|lock_lost) | (|sb_overflow)
-              | (|elastic_overflow) | force_realign | lockstep_error_q);
+              | (|elastic_overflow) | buffer_overflow | force_realign | lockstep_error_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -84,6 +84,7 @@ module lateen_bmp #(
   wire [7:0] fill_words;
   wire primed;
   wire underflow;
+  wire buffer_overflow;
   wire [12:0] am_spacing;
   wire [16:0] setpoint;
   wire force_realign;
@@ -353,6 +354,7 @@ module lateen_bmp #(
     .sb_overflow      (sb_overflow),
     .lock_lost        (lock_lost),
     .elastic_overflow (elastic_overflow),
+    .buffer_overflow  (buffer_overflow),
     .force_realign    (force_realign),
     .rd_marker        (rd_marker),
     .rd_marker_pos    (rd_marker_pos),
@@ -425,7 +427,8 @@ module lateen_bmp #(
     .frm_valid        (frm_valid),
     .fill_words       (fill_words),
     .primed           (primed),
-    .underflow        (underflow)
+    .underflow        (underflow),
+    .overflow         (buffer_overflow)
   );
 
   phase_detector u_phase (
