@@ -117,7 +117,7 @@ CLOCK_SPEF ?= $(if $(filter 10_eco,$(CLOCK_STAGE)),$(PNR_FINAL_SPEF))
 CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
 
-.PHONY: pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr-gds clock-report electrical-gate final
+.PHONY: pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr-gds clock-report clock-sinks electrical-gate final
 pnr-cts: $(PNR_DIR)/8_cts.odb
 pnr-groute: $(PNR_DIR)/9_groute.odb
 pnr-route: $(PNR_DIR)/10_droute.odb
@@ -130,6 +130,13 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF)
 	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit \
 	  -log $(PNR_DIR)/clock_report.log flow/clock_report.tcl > /dev/null; status=$$?; \
 	  sed -n '/^clock trees of/,$$p' $(PNR_DIR)/clock_report.log | tee $(PNR_DIR)/clock_report.txt; exit $$status
+
+# the same trees over every sink, the SRAM clock pins included
+clock-sinks: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF)
+	$(PNR_FINAL_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SINKS=every laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit \
+	  -log $(PNR_DIR)/clock_sinks.log flow/clock_report.tcl > /dev/null; status=$$?; \
+	  sed -n '/^clock trees of/,$$p' $(PNR_DIR)/clock_sinks.log | tee $(PNR_DIR)/clock_sinks.txt; exit $$status
 
 # the routed block at SS against the library's slew, capacitance and fanout limits; sign-off waits on it
 electrical-gate: $(PNR_DIR)/10_eco.odb $(PNR_FINAL_SPEF)
