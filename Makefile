@@ -114,7 +114,7 @@ drc-trace: $(PNR_FINAL_GDS)
 	  | tee $(PNR_DIR)/drc_trace.txt | tail -n 1
 
 # A failing own check that signoff/pending lists by its name is reported and does not stop the run.
-OWN_CHECKS = ir-sources-check check-floorplan clock-report gray-report vt-share sim-scan sim-reset sim-reset-netlist
+OWN_CHECKS = ir-sources-check check-floorplan clock-report clock-sinks gray-report vt-share sim-scan sim-reset sim-reset-netlist
 own-checks:
 	@mkdir -p $(BUILD)/signoff/own
 	@status=0; for check in $(OWN_CHECKS); do \

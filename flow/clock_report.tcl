@@ -9,6 +9,9 @@ set spef [setting CLOCK_SPEF ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $clock_insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $clock_skew_limit]
 set slew_limit [setting CLOCK_SLEW_LIMIT $clock_slew_limit]
+# every: the SRAM clock pins count as sinks too
+set macros [expr {[setting CLOCK_SINKS flops] eq "every"}]
+set sinks_name [expr {$macros ? "every sink, SRAM clock pins included" : "flip-flop clock pins"}]
 
 load_corners $stage {slow fast typical}
 set ::clock_tree_built 1
@@ -34,11 +37,11 @@ if {$spef ne ""} {
 }
 
 puts "clock trees of $stage, $source"
-puts "insertion limit $insertion_limit ps, skew limit $skew_limit ps over flip-flop clock pins, slew limit $slew_limit ps at TT"
+puts "insertion limit $insertion_limit ps, skew limit $skew_limit ps over $sinks_name, slew limit $slew_limit ps at TT"
 puts ""
-puts [format "%-9s %-5s %6s %8s %8s %8s  %s" tree corner flops mean max skew verdict]
+puts [format "%-9s %-5s %6s %8s %8s %8s %8s  %s" tree corner sinks mean min max skew verdict]
 set misses 0
-dict for {clock corners} [tree_figures] {
+dict for {clock corners} [tree_figures $macros] {
   dict for {corner values} $corners {
     dict with values {
       set skew [expr {$max - $min}]
@@ -47,11 +50,23 @@ dict for {clock corners} [tree_figures] {
         set verdict "MISS"
         incr misses
       }
-      puts [format "%-9s %-5s %6d %8.1f %8.1f %8.1f  %s" $clock $corner $flops $mean $max $skew $verdict]
+      puts [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock $corner $flops $mean $min $max $skew $verdict]
     }
   }
 }
 puts ""
+
+# over every sink, the leads are the whole story: the rest is the flip-flop report's
+if {$macros} {
+  report_macro_leads $cts_macro_pin
+  puts ""
+  if {$misses} {
+    puts "clock report over every sink: $misses tree and corner figures miss their limits"
+    exit 1
+  }
+  puts "clock report over every sink: every tree meets its limits"
+  exit 0
+}
 
 # where each tree's flip-flops and buffers lie
 puts [format "%-9s %7s %7s  %s" tree flops buffers "extent x0 y0 x1 y1 (um)"]

@@ -49,11 +49,15 @@ proc clock_arrival {pin clock corner} {
 }
 
 # flip-flop clock pins of a clock: no macros, no clock gates
-proc flop_clock_pins {clock} {
+# Clock gates are nodes of the tree, not sinks. With macros set, the SRAM clock pins count as sinks.
+proc flop_clock_pins {clock {macros 0}} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set cell [get_property $pin instance]
-    if {![get_property $cell is_macro] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]} {
+    if {[get_property $cell is_clock_gate]} {
+      continue
+    }
+    if {$macros || (![get_property $cell is_macro] && ![get_property $cell is_memory])} {
       lappend pins $pin
     }
   }
@@ -65,10 +69,10 @@ proc mean {values} {
 }
 
 # mean, least and largest flip-flop latency of each clock at each corner
-proc tree_figures {} {
+proc tree_figures {{macros 0}} {
   set figures {}
   foreach clock [lmap object [all_clocks] {get_full_name $object}] {
-    set pins [flop_clock_pins $clock]
+    set pins [flop_clock_pins $clock $macros]
     foreach corner {slow fast} {
       set times [lmap pin $pins {clock_arrival $pin $clock $corner}]
       dict set figures $clock $corner [dict create flops [llength $pins] mean [mean $times] \
