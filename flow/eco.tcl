@@ -148,11 +148,13 @@ for {set round 0} {$round < 8} {incr round} {
 puts "threshold recovery: [dict size $vt_swapped] cells stay in RVT"
 report_corners "after threshold recovery"
 
-# hold misses that routing left, mended in place
+# setup and hold misses that routing left, mended in place
 # Global routing's estimate came up to 28 ps short of the extracted hold slack on a few shift paths.
-# Widening the margin at global route to cover it took 17,000 more hold buffers.
+# Widening the margin at global route to cover it took 17,000 more hold buffers. Setup at SS has
+# come out up to 15 ps under global route's once routed.
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 repair_design
 detailed_placement

@@ -124,6 +124,7 @@ set droute_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set droute_seed 1
 
 # ECO on the routed database
+set eco_setup_margin 10
 # The ECO's hold repair reads the parasitics from before its own cells and wires: aiming at 10 ps,
 # trial R read +7.5 ps at FF in sign-off (a lane's scan input), under the +7.9 ps of release 1.1
 set eco_hold_margin 12
