@@ -96,7 +96,10 @@
       "+test=skew_shuffle",
       "+test=drift",
       "+test=lane_start",
-      "+test=config"
+      "+test=config",
+      "+test=buffer_overflow",
+      "+test=setpoint_high",
+      "+test=reset_request"
     ],
     "timescale": "1ns/1fs"
   },
