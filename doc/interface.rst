@@ -16,8 +16,9 @@ parameter          default  meaning
 Ports
 -----
 
-Every port is registered next to its pin. Budgets count from the mean clock
-arrival at the port registers.
+Every port is registered next to its pin, except that ``cfg_in_ready`` is
+its register ANDed with the core's internal reset (section Resets). Budgets
+count from the mean clock arrival at the port registers.
 
 ===================================  ===  =====  ==========  ============================================
 port                                 dir  width  clock       function
@@ -67,7 +68,9 @@ Decoded blocks
    ``dec_blk_valid`` is 0, 1 or 3; block 0 is earlier than block 1. The
    block has no back-pressure. Blocks presented while unaligned are dropped.
    After alignment the first accepted block starts the payload stream at bit
-   0 of the next payload word.
+   0 of the next payload word. The payload words wait in a block buffer of
+   128 words, and the decoder's return pattern must leave them room
+   (Lateen-BMP integration notes, section Decoder and framer).
 
 Framer
    A pull registered at edge 1 is answered at edge 4: the framer samples
@@ -84,6 +87,25 @@ DPLL
    less SETPOINT, or, until the block buffer is primed, of the elastic term
    alone (see the specification).
 
+Full block buffer
+   A payload word that arrives while the block buffer holds 128 words is
+   refused, and so are two words that arrive together while it holds 127.
+   Nothing is stored or overwritten, whatever the framer reads in that cycle,
+   and the refusal is a loss of alignment like an elastic-buffer overflow.
+   Counting the edge that samples the decoded block that completes the word
+   as the first, the word is refused at the fourth edge, STATUS.aligned falls
+   at the fifth, and STATUS.primed falls and REALIGN_COUNT counts the loss at
+   the sixth, when the buffer and the packer are emptied. Pulls sampled up to
+   the fourth edge are answered with their words. Later pulls are answered
+   with ``frm_valid`` 0 and are not counted as underflows, and from the tenth
+   edge ``dpll_phase`` is the elastic term alone. The block aligns again at
+   the next markers, as after CONTROL.realign, the client stream restarts at
+   the first block accepted after that alignment, and the buffer primes again
+   once it holds SETPOINT bits. A word that finds both staging registers of
+   its bank taken is lost with the same loss of alignment, which takes pulls
+   in nearly every cycle while the decoder returns two blocks a cycle for
+   hundreds of cycles.
+
 Resets
 ------
 
@@ -99,9 +121,17 @@ reset alone         seen at the ports
                     REALIGN_COUNT counts one loss. The other lanes keep being read. The block aligns
                     again at the markers after the release. The registers keep their values.
 ``core_rst_n``      Every core register returns to its reset value, every lane's elastic buffer is
-                    flushed, and the block searches for alignment from the start. While the reset
-                    acts, ``cfg_in_ready``, ``cfg_out_valid``, ``dec_cw_valid`` and ``frm_valid`` are 0
-                    and ``dpll_phase`` is 0. A pulse of any width, 0.5 ns included, has this effect.
+                    flushed, and the block searches for alignment from the start. The internal reset
+                    asserts without a clock edge and clears ``cfg_in_ready`` at once, so
+                    ``cfg_in_ready`` falls within the cycle in which ``core_rst_n`` falls and is 0
+                    at every ``core_clk`` edge from the first after the assertion until the core
+                    leaves reset. A request word offered in that cycle is not taken. At the first
+                    edge the other outputs still show the values that they took at the edge before
+                    the assertion. From the second edge until the core leaves reset
+                    ``cfg_out_valid``, ``cfg_out_last``, ``cfg_out_data``, ``dec_cw_*``,
+                    ``frm_valid``, ``frm_data`` and ``dpll_phase`` are 0. A request or reply in
+                    progress ends without its remaining words, so the next request starts with its
+                    header. A pulse of any width, 0.5 ns included, has this effect.
 ==================  ================================================================================
 
 Configuration packets
@@ -152,9 +182,11 @@ Registers
 address  name               access  reset       content
 =======  =================  ======  ==========  ==================================================
 0x00     ID                 RO      0x4C420001  block identifier
-0x01     CONTROL            W       0           bit 0: write 1 to drop alignment and search again; reads 0
+0x01     CONTROL            W       0           bit 0: write 1 to drop alignment; the marker locks are kept
+                                                and the block aligns again at the next markers; reads 0
 0x02     AM_SPACING         RW      4096        bits 12:0: marker spacing in codeword pairs (20 to 8191)
 0x03     SETPOINT           RW      32768       bits 16:0: phase set point in bits, also the priming level
+                                                (working range up to 42,928)
 0x04     STATUS             RO      0           bit 0 aligned, bit 1 primed, bits 7:4 lane K ready
 0x05     LOCK               RO      0           bit 4K+S: stream S of lane K is locked
 0x06     LANE_MAP_LO        RO      0           bits 4L+3:4L: stream (4K+S) that holds PCS lane L, L = 0 to 7
@@ -171,18 +203,50 @@ enough words on the core's reads to use up the margin for lane wander
 overflow sets it together with the overflow bit. It stays clear in normal
 running at depth 6.
 
+A value written to SETPOINT is kept as written. Priming compares the block
+buffer's fill with SETPOINT[16:9] words. The working range is the buffer's
+65,536 bits less the room above the priming level that the decoder's return
+pattern needs, which leaves 42,928 bits for the pattern of the integration
+notes (Lateen-BMP integration notes, section Decoder and framer). Values
+above that are outside the range, because the fill can then reach 128 words
+and a further word drops the alignment (section Ports, Full block buffer).
+From 65,536 bits the buffer primes only when full, and from 66,048 it never
+primes, so the block loses and regains alignment each time the buffer
+reaches 128 words and another word arrives.
+
 Requests that meet
 ------------------
 
-Write and event in one cycle
-   A write to UNDERFLOW_COUNT or REALIGN_COUNT in the cycle of a counted
-   event stores the written value plus one. A bit of ELASTIC_EVENTS that is
-   set by an event in the cycle of a write of 1 to it stays set.
+Request timing
+   Edges are counted from the one that takes a request's last word, as the
+   first. A write takes effect at the third edge, where its reply header is
+   registered, so it has acted before the reply can be taken at the fourth
+   edge. A CONTROL.realign write drops the alignment at the fourth edge, and
+   the phase word sampled at the seventh edge is the first that uses a new
+   SETPOINT. A read returns the register as it stands after the second edge.
+
+Write and event together
+   With edges counted from the write's data word as above, the underflow of
+   a pull sampled at the first edge or later is counted on top of the value
+   written to UNDERFLOW_COUNT, and the underflows of earlier pulls are
+   overwritten. A loss of alignment is counted on top of the value written to
+   REALIGN_COUNT if a read of STATUS taken at the first edge or later would
+   be the first to show it, and is overwritten if a read taken earlier shows
+   it. A bit of ELASTIC_EVENTS written with 1 is cleared at the third edge,
+   and an event that a read taken at the second edge or later would be the
+   first to show stays set.
 
 AM_SPACING while aligned
    A new spacing takes effect at each stream's next expected marker, so a
    change while aligned drops the lock and the block aligns again on the new
-   spacing.
+   spacing. A corrected value waits in the same way for the next marker
+   expected at the old value. After a write of 0 the expected distance wraps
+   at 2^20 symbols, so each stream next expects a marker 419,430 cycles
+   after the one at which it took the 0. The block stays aligned until then
+   and aligns again about 419,000 cycles after the correction. A reset of
+   every lane clears the marker locks and restarts the search at once, and
+   the block then aligns within two marker periods. A reset of fewer lanes leaves the other lanes'
+   streams waiting for the far marker.
 
 Pull and write on one bank
    A pull's read always takes the bank; the write waits in that bank's

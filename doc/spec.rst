@@ -94,9 +94,8 @@ Core reset
    every lane, each lane empties its elastic buffer and answers with
    ``flush_ack``, and the core drops ``flush_req`` once ``flush_ack`` has
    returned. The core reads a lane only after that lane's ``flush_ack`` has
-   returned through a ``sync_cell`` and dropped again. During a core reset
-   ``cfg_in_ready`` is low, ``dec_cw_valid`` and ``frm_valid`` are low and
-   ``dpll_phase`` is 0.
+   returned through a ``sync_cell`` and dropped again. The outputs during a
+   core reset are given edge by edge in the interface (section Resets).
 
 Lane reset
    A lane reset alone flushes that lane's elastic buffer. The lane's reset
@@ -224,9 +223,11 @@ deskew_control (one)
    streams move in lockstep and one valid bit serves the rest of the pipeline.
    The first round after alignment only preloads. Alignment is dropped when a
    lane's reset status is set or its flush is pending, when a stream loses its
-   lock, when a skew buffer or an elastic buffer overflows, when the marker
-   words of one round disagree in flag or position between streams, or on a
-   write of CONTROL.realign.
+   lock, when a skew buffer or an elastic buffer overflows, when the block
+   buffer refuses a word, when the marker words of one round disagree in flag
+   or position between streams, or on a write of CONTROL.realign. After a
+   refused word or a write of CONTROL.realign the marker locks are kept, and
+   the block aligns again at the next markers.
 
 symbol_slip (one)
    Each stream keeps the last two words it read (20 symbols) and presents
@@ -264,10 +265,37 @@ block_buffer (one)
 
    After reset or alignment loss the buffer is empty and not primed. It
    becomes primed once it holds SETPOINT bits (SETPOINT / 512 words, rounded
-   down). Until then pulls are answered with ``frm_valid`` low and are not
-   counted. A primed pull that finds no readable word returns ``frm_valid``
-   low and counts as an underflow. The fill (words in SRAM and staging) goes
-   to the phase detector.
+   down, compared as SETPOINT[16:9]). Until then pulls are answered with
+   ``frm_valid`` low and are not counted. A primed pull that finds no
+   readable word returns ``frm_valid`` low and counts as an underflow. The
+   fill (words in SRAM and staging) goes to the phase detector.
+
+   The buffer holds at most 128 words, SRAM and staging together, and its
+   fill never passes 128. A word from the packer that arrives while it holds
+   128 words, or two words that arrive in one cycle while it holds 127, are
+   refused. The room is judged before the cycle's read, so nothing is stored
+   or overwritten whatever the framer reads in that cycle. The refused words
+   raise the overflow flag at that edge (E), and the refusal is a loss of
+   alignment like an elastic-buffer overflow. ``deskew_control`` drops the
+   alignment at E+1, and at E+2 REALIGN_COUNT counts the loss, primed falls
+   and the buffer and the packer are emptied. A pull registered at E or
+   earlier is still read and answered with its word. Later pulls are answered
+   with ``frm_valid`` low and are not counted as underflows, and the phase
+   word falls back to the elastic term alone. The block aligns again at the
+   next markers, the client stream restarts at the first block accepted after
+   that alignment, and the buffer primes again once it holds SETPOINT bits.
+   The phase word keeps its formula while the buffer holds 128 words, so at
+   the default SETPOINT it is saturated at +32,767. A word that finds both
+   staging registers of its bank taken is lost in the same way. Reads
+   alternate between the banks, so this needs pulls in nearly every cycle
+   while the decoder returns two blocks a cycle for hundreds of cycles, far
+   beyond the return pattern that the integration notes allow (Lateen-BMP
+   integration notes, section Decoder and framer).
+
+   With SETPOINT at 65,536 bits or more the priming level is the whole
+   buffer. Up to 66,047 the buffer primes only when full, and from 66,048 it
+   never primes, so the block loses and regains alignment each time the
+   buffer reaches 128 words and another word arrives.
 
 phase_detector (one)
    The phase word is the client data held in the block, in bits, less a set
@@ -279,7 +307,31 @@ phase_detector (one)
    Before that (in alignment, before priming, or unaligned) only the elastic
    term is sent, so a core clock that runs slow is reported before alignment
    and before the block buffer can refill. In core reset the word is 0. A fill
-   sample reaches ``dpll_phase`` in four cycles.
+   sample reaches ``dpll_phase`` in four cycles. At the ports, counting edges
+   as the interface does for the framer, a pull sampled at edge 1 lowers the
+   phase word sampled at edge 6 by 512 bits, and a decoded block sampled at
+   edge 1 raises the phase word sampled at edge 8 by its 257 bits at once.
+
+   Words in the skew buffers and the deskew pipeline are not counted. A core
+   that runs ahead of the lanes therefore shows first as the elastic term
+   falling to 0, and then, once the uncounted words have run out, in steps
+   of one skipped read round (1,600 codeword bits, 1,512 client bits).
+   Before priming the phase word is the elastic term alone, which is never
+   negative, so it cannot show a fast core. Once primed, the block buffer
+   cannot refill, because the codeword stream runs at its full capacity when
+   the clocks agree, so a shortfall left by a core that ran ahead can be made
+   up only in the elastic buffers, as a gain of words on the reads. A lane
+   keeps below the occupancy warning (a fill of ``ELASTIC_DEPTH`` - 3 words)
+   up to a gain of ``ELASTIC_DEPTH`` - 5 words, because a late synchronizer
+   adds one word to the fill, and at a gain of ``ELASTIC_DEPTH`` - 3 a word
+   read at the longest delay is lost before any overflow (a visible fill
+   above ``ELASTIC_DEPTH``) is reported (see lane_rx). After priming the
+   elastic buffers can therefore take back a shortfall of at most 4 x 94 x
+   (``ELASTIC_DEPTH`` - 5) bits, which at depth 6 is 376 bits or 4 lane
+   words, one a lane. A skipped round is 16 lane words, 4 a lane, so at the
+   default depth the DPLL must act on the elastic term falling to 0 and
+   never let the core run so far ahead that a round is skipped once the
+   buffer is primed.
 
 config_port (one)
    Parses request packets, keeps the registers and sends one reply a request.

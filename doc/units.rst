@@ -115,6 +115,7 @@ port                     dir  width  function
 ``sb_overflow``          in   4
 ``lock_lost``            in   4
 ``elastic_overflow``     in   4
+``buffer_overflow``      in   1      ``overflow`` of ``block_buffer``
 ``force_realign``        in   1      CONTROL.realign
 ``rd_marker``            in   16     marker flags of the round, for the lockstep check
 ``rd_marker_pos``        in   64
@@ -189,6 +190,9 @@ port                     dir  width  function
 ``fill_words``           out  8      words in SRAM and staging, 0 to 128
 ``primed``               out  1
 ``underflow``            out  1      pulse
+``overflow``             out  1      a word was refused (128 words held, or 127 and two
+                                     words in) or found its bank's staging full; held
+                                     until the loss of alignment empties the buffer
 =======================  ===  =====  ==================================================
 
 phase_detector
