@@ -430,14 +430,19 @@ the netlist.
 Clock trees
 -----------
 
-Each tree is held to 350 ps of insertion and 80 ps of skew over its
-flip-flop clock pins at the slow and fast corners. The core tree starts at
+The specification's limits are 350 ps of insertion and 80 ps of skew over
+every sink of a tree at the slow and fast corners. The core tree starts at
 ``core_clk`` on the south edge below the notch's inner corner and reaches
 both arms of the L. Each lane tree serves its lane's receive side, which
 sits by its pins on the west edge. The SRAM clock pins are taken off the
-tree while it is built and then fed from a point of the register tree about
-60 ps earlier than the registers around them, so that the macros' 50 ps
-hold time is met without hold buffers on their 2,100 inputs.
+tree while it is built and then fed from a point of the register tree that
+the flow aims 100 ps ahead of the registers that feed them, so that the
+macros' 50 ps hold time is met without hold buffers on their 2,100 inputs.
+The lead that the final layout gives them is in the integration notes
+(section Clocks). The lane trees and the core tree's flip-flops meet both
+limits, but the core tree's skew over every sink, the SRAM clock pins
+included, misses 80 ps by that lead. Bringing the SRAMs within 80 ps of the
+flip-flops would need about one hold cell on each of their inputs.
 
 The SRAMs are hung on the tree first. Each clock gate whose registers'
 mean arrival lies more than 12 ps from the tree's mean at SS is then hooked

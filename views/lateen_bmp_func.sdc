@@ -1,33 +1,33 @@
 # func mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.func.sdc
-# layout 10_eco.odb c73c7a99bec4, lateen_bmp.spef d5a93b3374f9, lateen_bmp.v 212ff58723ed
+# layout 10_eco.odb 42d116de9458, lateen_bmp.spef 883daf356523, lateen_bmp.v 58f698ae1f75
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    160.133  145.892  174.383  u_rx0.slot[0].word[10]$_DFF_P_/CLK
-#   SS     rx_clk1    176.858  161.121  192.589  u_rx1.slot[5].word[90]$_DFF_P_/CLK
-#   SS     rx_clk2    170.031  155.118  184.936  u_rx2.slot[4].word[4]$_DFF_P_/CLK
-#   SS     rx_clk3    189.847  173.927  205.767  u_rx3.slot[5].word[39]$_DFF_P_/CLK
-#   SS     core_clk   287.157  264.427  309.887  u_skew2.g_macro[0].second_word[38]$_DFF_P_/CLK
-#   TT     rx_clk0    115.513  105.506  125.528  u_rx0.slot[2].word[21]$_DFF_P_/CLK
-#   TT     rx_clk1    133.059  121.473  144.647  u_rx1.slot[0].word[26]$_DFF_P_/CLK
-#   TT     rx_clk2    124.959  114.410  135.536  u_rx2.slot[0].word[21]$_DFF_P_/CLK
-#   TT     rx_clk3    137.195  126.059  148.336  u_rx3.slot[0].word[71]$_DFF_P_/CLK
-#   TT     core_clk   223.817  206.920  240.714  u_skew0.g_macro[0].second_word[85]$_DFF_P_/CLK
-#   FF     rx_clk0     92.212   84.482   99.922  u_rx0.slot[1].word[49]$_DFF_P_/CLK
-#   FF     rx_clk1    109.835  100.777  118.887  u_rx1.slot[1].word[77]$_DFF_P_/CLK
-#   FF     rx_clk2    101.652   93.366  109.940  u_rx2.slot[4].word[15]$_DFF_P_/CLK
-#   FF     rx_clk3    110.155  101.327  118.986  u_rx3.slot[2].word[51]$_DFF_P_/CLK
-#   FF     core_clk   189.903  175.833  203.974  u_skew2.g_stream[3].hold[34]$_DFF_P_/CLK
+#   SS     rx_clk0    161.379  146.891  175.868  u_rx0.slot[3].word[84]$_DFF_P_/CLK
+#   SS     rx_clk1    180.657  166.939  194.382  u_rx1.u_rx_reset.stage1_q$_DFF_PN0_/CLK
+#   SS     rx_clk2    172.566  157.514  187.624  u_rx2.slot[3].word[51]$_DFF_P_/CLK
+#   SS     rx_clk3    183.254  167.653  198.859  u_rx3.slot[3].word[25]$_DFF_P_/CLK
+#   SS     core_clk   271.276  250.202  292.351  u_rx3.word_data_reg[56]$_DFF_P_/CLK
+#   TT     rx_clk0    116.797  106.590  127.003  u_rx0.slot[3].word[84]$_DFF_P_/CLK
+#   TT     rx_clk1    137.884  126.542  149.243  u_rx1.slot[5].word[60]$_DFF_P_/CLK
+#   TT     rx_clk2    126.671  115.965  137.387  u_rx2.slot[3].word[16]$_DFF_P_/CLK
+#   TT     rx_clk3    132.889  121.983  143.823  u_rx3.slot[1].word[8]$_DFF_P_/CLK
+#   TT     core_clk   210.373  193.965  226.780  u_bbuf.g_bank[1].tail[436]$_DFF_P_/CLK
+#   FF     rx_clk0     93.474   85.621  101.326  u_rx0.slot[5].word[78]$_DFF_P_/CLK
+#   FF     rx_clk1    115.262  105.982  124.533  u_rx1.slot[1].word[43]$_DFF_P_/CLK
+#   FF     rx_clk2    103.094   94.725  111.466  u_rx2.slot[0].word[19]$_DFF_P_/CLK
+#   FF     rx_clk3    106.964   98.286  115.647  u_rx3.slot[2].word[16]$_DFF_P_/CLK
+#   FF     core_clk   177.722  164.526  190.919  u_slip.stream[9].word_high[37]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {145.892 174.383} rx_clk1 {161.121 192.589} rx_clk2 {155.118 184.936} rx_clk3 {173.927 205.767} core_clk {264.427 309.887}}
-  TT {rx_clk0 {105.506 125.528} rx_clk1 {121.473 144.647} rx_clk2 {114.410 135.536} rx_clk3 {126.059 148.336} core_clk {206.920 240.714}}
-  FF {rx_clk0 {84.482 99.922} rx_clk1 {100.777 118.887} rx_clk2 {93.366 109.940} rx_clk3 {101.327 118.986} core_clk {175.833 203.974}}
+  SS {rx_clk0 {146.891 175.868} rx_clk1 {166.939 194.382} rx_clk2 {157.514 187.624} rx_clk3 {167.653 198.859} core_clk {250.202 292.351}}
+  TT {rx_clk0 {106.590 127.003} rx_clk1 {126.542 149.243} rx_clk2 {115.965 137.387} rx_clk3 {121.983 143.823} core_clk {193.965 226.780}}
+  FF {rx_clk0 {85.621 101.326} rx_clk1 {105.982 124.533} rx_clk2 {94.725 111.466} rx_clk3 {98.286 115.647} core_clk {164.526 190.919}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
