@@ -99,7 +99,8 @@
       "+test=config",
       "+test=buffer_overflow",
       "+test=setpoint_high",
-      "+test=reset_request"
+      "+test=reset_request",
+      "+test=buffer_staging"
     ],
     "timescale": "1ns/1fs"
   },

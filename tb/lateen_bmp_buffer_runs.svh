@@ -188,6 +188,128 @@
     finish_run(1'b1);
   endtask
 
+  // staging loss
+  // With pulls in every cycle each bank is read in every other cycle and can
+  // store a staged word only in the others, while two blocks a cycle bring a
+  // second word about every 256 cycles. A backlog of decoded blocks keeps
+  // two a cycle coming long enough for a bank's staging to overflow.
+  task automatic run_buffer_staging();
+    int delays [4] = '{0, 0, 0, 0};
+    int backlog = 1200;
+    int held;
+    int previous_count;
+    longint start;
+    longint returned_edge;
+    longint loss_edge;
+    int idle;
+    longint words_before;
+    string sign;
+    random_phases();
+    present_mode = PRESENT_STEADY;
+    pull_mode = PULL_CLIENT;
+    bring_up(delays, "buffer_staging");
+    wait_words(200, 4000, "buffer_staging settling");
+    check_steady_registers(0);
+
+    // hold the decoder's returns and the pulls until the backlog is queued
+    @(negedge core_clk);
+    present_mode = PRESENT_MANUAL;
+    present_request = 0;
+    pull_mode = PULL_NONE;
+    start = cycle;
+    while (block_queue.size() < backlog) begin
+      @(negedge core_clk);
+      if (cycle - start > 2000) fail($sformatf("buffer_staging: %0d blocks not queued in 2000 cycles", backlog));
+    end
+    held = int'(held_words());
+    note($sformatf("buffer_staging: %0d blocks queued in %0d cycles, %0d words held", block_queue.size(),
+                   cycle - start, held));
+    if (held > 96) fail($sformatf("buffer_staging: %0d words held before the backlog is returned", held));
+    expect_register(4, 32'h000000F3);
+    previous_count = alignments;
+
+    // two blocks a cycle and a pull in every cycle until the loss
+    @(negedge core_clk);
+    present_mode = PRESENT_STEADY;
+    pull_mode = PULL_EVERY;
+    returned_edge = cycle;
+    forever begin
+      @(negedge core_clk);
+      // the next edge samples a codeword stream stopped inside a read round
+      // or a pull that went unanswered
+      if (!dec_cw_valid && cw_symbols % 160 != 0) begin
+        sign = "the codeword stream stopped inside a read round";
+        break;
+      end
+      if (pull_history[2] && !frm_valid) begin
+        sign = "a pull answered with frm_valid 0";
+        break;
+      end
+      if (held_words() >= 127)
+        fail($sformatf("buffer_staging: %0d words held with no loss", held_words()));
+      if (block_queue.size() < 2) fail("buffer_staging: the backlog ran out before a staging loss");
+      if (cycle - returned_edge > 3000) fail("buffer_staging: no staging loss in 3000 cycles");
+    end
+    loss_edge = cycle;
+    note($sformatf("buffer_staging: %s %0d cycles after the backlog was released, %0d words held, %0d blocks still queued",
+                   sign, loss_edge - returned_edge, held_words(), block_queue.size()));
+
+    // The codeword stream stops before the last pulls taken ahead of the loss
+    // are answered, so the stream stays active up to the first unanswered
+    // pull and every word before it is still compared.
+    realign_allowed = 1'b1;
+    realign_prompt = 1'b1;
+    event_edge = cycle;
+    words_before = words_received;
+    while (!(pull_history[2] && !frm_valid)) begin
+      @(negedge core_clk);
+      if (cycle - loss_edge > 10) fail("buffer_staging: pulls still answered 10 cycles after the loss showed");
+    end
+    buffer_overflow_event();
+    note($sformatf("buffer_staging: %0d words delivered after the loss showed, first pull answered with frm_valid 0 %0d cycles after it",
+                   words_received - words_before, cycle - loss_edge));
+
+    // the loss shows on the codeword stream, STATUS and REALIGN_COUNT
+    idle = 0;
+    while (idle < 8 || cycle - loss_edge < 16) begin
+      @(negedge core_clk);
+      idle = dec_cw_valid ? 0 : idle + 1;
+      if (cycle - loss_edge > 25 && idle < 8)
+        fail("buffer_staging: the codeword stream did not stop for 8 cycles within 25 cycles of the loss");
+      if (cycle - loss_edge >= 8 && !elastic_value($signed(dpll_phase)))
+        fail($sformatf("buffer_staging: dpll_phase %0d %0d cycles after the loss is not the elastic term",
+                       $signed(dpll_phase), cycle - loss_edge));
+    end
+    if (cycles_to_marker() < 200) fail("buffer_staging: the loss came too close to the next marker to read STATUS");
+    expect_register(4, 32'h000000F0);
+    expect_register(9, 1);
+    expect_register(8, 0);
+    pull_mode = PULL_CLIENT;
+
+    // Blocks of the lost stream are dropped when they cannot all be presented
+    // well before the next marker, to avoid presenting them to a block that
+    // may already have aligned again.
+    while (block_queue.size() > 0 && cycles_to_marker() > 40) @(negedge core_clk);
+    if (block_queue.size() > 0) begin
+      note($sformatf("buffer_staging: %0d blocks of the lost stream dropped ahead of the next marker",
+                     block_queue.size()));
+      block_queue.delete();
+      pair_queue.delete();
+    end
+    junk_until_marker();
+
+    // the new stream
+    wait_alignment(previous_count, 2 * marker_period() + 600, "buffer_staging");
+    note($sformatf("buffer_staging: aligned again %0d cycles after the loss",
+                   alignment_edge - loss_edge));
+    settle_after_alignment();
+    wait_words(150, 4000, "buffer_staging, new stream");
+    expect_register(4, 32'h000000F3);
+    expect_register(8, 0);
+    check_steady_registers(1);
+    finish_run(1'b1);
+  endtask
+
   // the first block of the stream that the last alignment started
   task automatic wait_new_stream(string what);
     longint start;
