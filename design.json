@@ -97,10 +97,7 @@
       "+test=drift",
       "+test=lane_start",
       "+test=config",
-      "+test=buffer_overflow",
-      "+test=setpoint_high",
-      "+test=reset_request",
-      "+test=buffer_staging"
+      "+test=block_buffer"
     ],
     "timescale": "1ns/1fs"
   },

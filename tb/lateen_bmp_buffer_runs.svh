@@ -185,7 +185,7 @@
     buffer_overflow_turn(262, ++realigns, "no pulls for 262 words");
     buffer_overflow_turn(188, ++realigns, "no pulls for 188 words");
     check_steady_registers(realigns);
-    finish_run(1'b1);
+    check_run_end(1'b1);
   endtask
 
   // staging loss
@@ -307,7 +307,7 @@
     expect_register(4, 32'h000000F3);
     expect_register(8, 0);
     check_steady_registers(1);
-    finish_run(1'b1);
+    check_run_end(1'b1);
   endtask
 
   // the first block of the stream that the last alignment started
@@ -392,7 +392,7 @@
     pull_mode = PULL_CLIENT;
     wait_words(200, 4000, what);
     check_steady_registers(realigns);
-    finish_run(1'b1);
+    check_run_end(1'b1);
   endtask
 
   // a core reset asserted inside the cycle in which the header of a write is
@@ -481,5 +481,79 @@
     settle_after_alignment();
     wait_words(60, 4000, "reset_request priming");
     check_steady_registers(0);
-    finish_run(1'b1);
+    check_run_end(1'b1);
+  endtask
+
+  // block_buffer run
+  // Each sequence after the first starts as a run does: core and lanes in
+  // reset, lane clocks restarted at new phases, the bench's bookkeeping and
+  // random state as at time 0, and its own case loaded. The core reset
+  // returns every register to its reset value, so the counts start from 0.
+  function automatic string buffer_sequence_case(string name);
+    case (name)
+      "buffer_overflow", "buffer_staging": return "workload";
+      "setpoint_high": return "reset_core";
+      "reset_request": return "config";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic restart_bench(string next_case);
+    if (cfg_queue.size() != 0 || cfg_busy) fail("configuration port not idle at the end of a sequence");
+    pull_mode = PULL_NONE;
+    cycles(4);
+    @(negedge core_clk);
+    core_reset_event();
+    junk_blocks = 0;
+    lanes_off();
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    cycles(4);
+    for (int k = 0; k < 4; k++) lane_clock_on[k] = 1'b0;
+    cycles(4);
+    clear_bench();
+    random_state = 64'(seed) * 64'h2545F4914F6CDD1D;
+    case_name = next_case;
+    load_case();
+    check_generator();
+  endtask
+
+  task automatic run_block_buffer();
+    string names [$];
+    string list;
+    string next_case;
+    int start;
+    names = '{"buffer_overflow", "setpoint_high", "buffer_staging", "reset_request"};
+
+    // +sequences=NAME,NAME runs only those, in that order
+    if ($value$plusargs("sequences=%s", list)) begin
+      names.delete();
+      start = 0;
+      for (int index = 0; index <= list.len(); index++)
+        if (index == list.len() || list[index] == ",") begin
+          names.push_back(list.substr(start, index - 1));
+          start = index + 1;
+        end
+    end
+
+    foreach (names[index]) begin
+      next_case = buffer_sequence_case(names[index]);
+      if (next_case == "") fail({"unknown block_buffer sequence ", names[index]});
+      if (index > 0) restart_bench(next_case);
+      else if (next_case != case_name) begin
+        case_name = next_case;
+        load_case();
+        check_generator();
+      end
+      note($sformatf("sequence %s, case %s", names[index], case_name));
+      case (names[index])
+        "buffer_overflow": run_buffer_overflow();
+        "setpoint_high": run_setpoint_high();
+        "buffer_staging": run_buffer_staging();
+        "reset_request": run_reset_request();
+      endcase
+    end
+    note($sformatf("%0d block buffer sequences passed", names.size()));
+    $display("BENCH PASS");
+    $finish;
   endtask
