@@ -16,7 +16,7 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $shift_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# The reset bypass takes core_rst_n straight to the gate of cfg_in_ready in shift mode. The tester
-# drives the pin like its other inputs, so that path gets the shift period in place of the reset
-# pins' 800 ps bound, from which the 4 ns output budget would otherwise be taken.
-set_max_delay $clock_period -from [get_ports core_rst_n] -to [get_ports cfg_in_ready]
+# cfg_in_ready keeps its functional budget in shift. The reset bypass takes core_rst_n straight to
+# its gate there, and the reset pins' 800 ps bound would otherwise have the 4 ns tester budget
+# counted against it.
+set_output_delay {*}$outside -max 500 [get_ports cfg_in_ready]

@@ -75,10 +75,10 @@ set_input_delay -clock core_clk -min [expr {0 + $early(core_clk)}] [get_ports {d
 set_output_delay -clock core_clk -max [expr {4000 - $late(core_clk)}] [get_ports {dec_cw_data* dec_cw_valid dec_cw_start dec_cw_offset* frm_data* frm_valid dpll_phase* cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_last}]
 set_output_delay -clock core_clk -min [expr {0 - $early(core_clk)}] [get_ports {dec_cw_data* dec_cw_valid dec_cw_start dec_cw_offset* frm_data* frm_valid dpll_phase* cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_last}]
 
-# The reset bypass takes core_rst_n straight to the gate of cfg_in_ready in shift mode. The tester
-# drives the pin like its other inputs, so that path gets the shift period in place of the reset
-# pins' 800 ps bound, from which the 4 ns output budget would otherwise be taken.
-set_max_delay 10000 -from [get_ports core_rst_n] -to [get_ports cfg_in_ready]
+# cfg_in_ready keeps its functional budget in shift. The reset bypass takes core_rst_n straight to
+# its gate there, and the reset pins' 800 ps bound would otherwise have the 4 ns tester budget
+# counted against it.
+set_output_delay -clock core_clk -max [expr {500 - $late(core_clk)}] [get_ports cfg_in_ready]
 
 # scan chains 2K and 2K+1 run on rx_clkK, chains 8 to 31 on core_clk
 set_input_delay -clock rx_clk0 -max [expr {4000 + $late(rx_clk0)}] [get_ports {scan_in[0] scan_in[1]}]
