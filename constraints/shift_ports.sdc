@@ -15,8 +15,3 @@ set_input_delay {*}$outside -max $shift_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $shift_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
-
-# cfg_in_ready keeps its functional budget in shift. The reset bypass takes core_rst_n straight to
-# its gate there, and the reset pins' 800 ps bound would otherwise have the 4 ns tester budget
-# counted against it.
-set_output_delay {*}$outside -max 500 [get_ports cfg_in_ready]

@@ -58,6 +58,12 @@ set_case_analysis 1 [get_ports scan_en]
 # scan shift: reset synchronizers are bypassed
 set_case_analysis 1 [get_ports scan_mode]
 
+# scan shift: the tester holds the core reset released
+# The bypass takes core_rst_n straight to the gate of cfg_in_ready, a path that the reset pins'
+# 800 ps bound and the 4 ns tester budget on the outputs can never both meet. Shift does not depend
+# on the reset, since no scan flop has one, and the scan shift simulation holds it at 1.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -74,11 +80,6 @@ set_input_delay -clock core_clk -max [expr {4000 + $late(core_clk)}] [get_ports 
 set_input_delay -clock core_clk -min [expr {0 + $early(core_clk)}] [get_ports {dec_blk_data* dec_blk_valid* frm_pull cfg_in_data* cfg_in_valid cfg_in_last cfg_out_ready}]
 set_output_delay -clock core_clk -max [expr {4000 - $late(core_clk)}] [get_ports {dec_cw_data* dec_cw_valid dec_cw_start dec_cw_offset* frm_data* frm_valid dpll_phase* cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_last}]
 set_output_delay -clock core_clk -min [expr {0 - $early(core_clk)}] [get_ports {dec_cw_data* dec_cw_valid dec_cw_start dec_cw_offset* frm_data* frm_valid dpll_phase* cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_last}]
-
-# cfg_in_ready keeps its functional budget in shift. The reset bypass takes core_rst_n straight to
-# its gate there, and the reset pins' 800 ps bound would otherwise have the 4 ns tester budget
-# counted against it.
-set_output_delay -clock core_clk -max [expr {500 - $late(core_clk)}] [get_ports cfg_in_ready]
 
 # scan chains 2K and 2K+1 run on rx_clkK, chains 8 to 31 on core_clk
 set_input_delay -clock rx_clk0 -max [expr {4000 + $late(rx_clk0)}] [get_ports {scan_in[0] scan_in[1]}]
