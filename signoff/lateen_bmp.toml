@@ -55,8 +55,8 @@ reason = "outside reset pins, asserted asynchronously and released through reset
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rx_rst*_n", "core_rst_n"]
-reason = "in scan mode the reset synchronizers pass their pins through, so the tester drives the resets directly"
+from = ["rx_rst*_n"]
+reason = "in scan mode the lane reset synchronizers pass their pins through, so the tester drives the lane resets directly; the shift constraints hold core_rst_n at 1"
 
 # hand-off views, committed from the final layout by make views-commit
 [[rebuilt]]
