@@ -9,7 +9,7 @@ block's lower arm, and its DPLL beside the block, which it clocks through
 ``core_clk``. The ports, registers and reset behaviour are given in the
 Lateen-BMP interface, and the function in the Lateen-BMP specification.
 
-Every layout figure in these notes is of the layout of commit 9ba67a3
+Every layout figure in these notes is of the layout of commit ff1e6d7
 (routed DEF d07aca8b766b), in which the block buffer refuses a word that
 finds no room and ``cfg_in_ready`` is gated by the core's internal reset.
 A figure comes either from a make target on the working build of that
@@ -72,7 +72,7 @@ the L on the layers below. Each face carries one layer. VDD and VSS are
 pins of use POWER and GROUND on their M7 straps (25 and 26 straps). The
 generator fails when a pin of a group lies off its face or its layer. The
 table is that of ``make abstract`` (in ``make views``) on the working build
-of commit 9ba67a3:
+of commit ff1e6d7:
 
 ===================================================  ===========  =====  =====
 pins                                                 face         layer  count
@@ -100,7 +100,7 @@ above the 0.192 um grid, for M6, and an MY block's x origin lies on the
 grid, for M5. Mirrored, the notch lies at the south-east (MX), the
 north-west (MY) or the south-west (R180). The router needs every pin on a
 track, because ASAP7 keeps wires in the preferred direction on the tracks.
-``make top-trial`` on the working build of commit 9ba67a3 routes the
+``make top-trial`` on the working build of commit ff1e6d7 routes the
 block alone and in the transport processor's column of four, and ``make
 top-trial-flips`` on the build of the whole run of commit d533a39, whose
 routed DEF is the same, routes the mirrored arrangements:
@@ -135,7 +135,7 @@ register, the write side of its elastic buffer with the write pointer, the
 lane side of the flush handshake and the lane's reset synchronizer. The
 ``core_clk`` tree clocks everything else, the twelve SRAMs included. The
 table below is over the flip-flop clock pins, from ``make clock-report`` on
-the working build of commit 9ba67a3 with its routed parasitics. Insertion
+the working build of commit ff1e6d7 with its routed parasitics. Insertion
 and skew are given at SS and FF, and the clock slew at TT, which the report
 takes over every clock pin, the SRAMs' included.
 
@@ -164,7 +164,7 @@ lane trees have no other sinks and give the same figures.
 
 The mean arrivals at all three corners below are those that the mode
 constraints carry, written by ``make views`` on the working build of
-commit 9ba67a3 (header of ``lateen_bmp_func.sdc`` in ``views/``). They are
+commit ff1e6d7 (header of ``lateen_bmp_func.sdc`` in ``views/``). They are
 measured as sign-off and the port budgets count them, over every register
 of the clock, with the early and late arrival at the register nearest the
 mean:
@@ -200,7 +200,7 @@ The Liberty models carry each tree as the clock pin's least and largest
 clock-tree path, which a tree builder at the top takes as the pin's
 insertion. The least figure includes the SRAMs' clock pins. These are the
 models' own figures for a sharp rising edge at the pin, read from the
-models in ``views/`` of commit 9ba67a3 by ``make liberty-table``. Their
+models in ``views/`` of commit ff1e6d7 by ``make liberty-table``. Their
 largest lies up to 24 ps below the clock report's largest for the lanes,
 and within 2 ps of it for ``core_clk``.
 
@@ -243,14 +243,13 @@ port group                             clock     input (func)  output (func)  sh
 ``dec_blk_*``, ``dec_cw_*``            core_clk  375 ps        375 ps         4 ns
 ``frm_*``                              core_clk  470 ps        470 ps         4 ns
 ``dpll_phase``                         core_clk                500 ps         4 ns
-``cfg_*``                              core_clk  500 ps        500 ps         4 ns, 500 ps for
-                                                                              ``cfg_in_ready``
+``cfg_*``                              core_clk  500 ps        500 ps         4 ns
 ``scan_in``, ``scan_out`` 2K and 2K+1  rx_clkK   376.4 ps      376.4 ps       4 ns
 ``scan_in``, ``scan_out`` 8 to 31      core_clk  376.4 ps      376.4 ps       4 ns
 =====================================  ========  ============  =============  =====
 
 The scan ports take 40% of their chain's clock period in both modes, as do
-the functional ports in the shift mode, but for ``cfg_in_ready``. ``scan_en`` and ``scan_mode`` are
+all functional ports in the shift mode. ``scan_en`` and ``scan_mode`` are
 held constant by case analysis in each mode (0 in func, 1 in shift), so
 they have no timing at speed. The reset pins ``rx_rstK_n`` and
 ``core_rst_n`` are asynchronous. Each is bounded at 800 ps from its pin to
@@ -261,18 +260,16 @@ layout's mean arrivals written out (table under Clocks).
 ``cfg_in_ready`` is the one output with a path from a reset pin, through
 its gate (see Resets). In the functional mode ``core_rst_n`` reaches it
 through the synchronizer's clear, within the 800 ps bound, so that 300 ps
-remain inside the block after the 500 ps output budget. In the shift mode
-the synchronizer's bypass takes the pin straight to the gate, and
-``cfg_in_ready`` keeps its 500 ps functional output budget there, in place
-of the 4 ns tester budget of the other outputs, so that the same 300 ps
-remain. Sign-off's shift mode times the path through the bypass with
-119.4 ps of slack at SS (whole sign-off run of commit 9ba67a3), and the
-layout tool's timing of the routed block, which leaves ``scan_mode`` free,
-finds the same 180.7 ps of delay. Sign-off's functional mode reports no
-path from ``core_rst_n`` to ``cfg_in_ready``, and times the gate from the
-synchronizer's last stage as a clocked output.
+remain inside the block after the 500 ps output budget. The layout tool's
+timing of the routed block, which leaves ``scan_mode`` free, times the path
+through the bypass at 180.7 ps at SS. Sign-off's functional mode reports
+no path from ``core_rst_n`` to ``cfg_in_ready`` and times the gate from the
+synchronizer's last stage as a clocked output. In the shift mode the bypass
+would take the pin straight to the gate, a path that the 800 ps bound and
+the 4 ns output budget can never both meet, so the shift constraints hold
+``core_rst_n`` at 1, as the tester does while it shifts.
 
-The whole sign-off run of commit 9ba67a3 finds the layout's worst setup
+The whole sign-off run of commit ff1e6d7 finds the layout's worst setup
 slack at +41.6 ps (func, SS, at the packer's ``u_packer.residue[78]``) and
 its worst hold slack at +10.3 ps (FF, func and shift), on the scan input of
 lane 2's slot register ``u_rx2.slot[1].word[73]``. Flat timing of a top
@@ -284,7 +281,7 @@ Hold cells
 
 The routed layout has 1,825 hold cells of 159.6 um2 in all, under the
 specification's 2,200. ``make hold-cells`` on the working build of commit
-9ba67a3 sorts them by the endpoints they delay:
+ff1e6d7 sorts them by the endpoints they delay:
 
 =======================  =====  ========
 class                    cells  area um2
@@ -322,7 +319,7 @@ uncertainty, and needs no budget of the block's.
 
 With sharp edges and no load, the worst checks and the spread of the
 clock-to-output delays of each group in the models in ``views/`` of commit
-9ba67a3, as ``make liberty-table`` reads them, are:
+ff1e6d7, as ``make liberty-table`` reads them, are:
 
 ===================================  ===================  ===================  ===================
 inputs                               SS, setup and hold   TT, setup and hold   FF, setup and hold
@@ -363,7 +360,7 @@ The Gray pointer buses of the elastic buffers cross from each lane clock
 to ``core_clk`` inside the block and need nothing from the top. The read
 pointer stays in the core (design review S5), so there are four buses, the
 write pointer of each lane. ``make gray-report`` on the working build of
-commit 9ba67a3, with its routed parasitics, finds every bus within both
+commit ff1e6d7, with its routed parasitics, finds every bus within both
 limits at both corners:
 
 ==============================  ==========  ==========  ======
@@ -385,13 +382,13 @@ under Pins). The top's M8 straps are expected east to west on a pitch of
 21.6 k um in the block's coordinates, with vias at every crossing of a
 block strap of the same net. These are the figures of the Lateen-BMP
 interface, section Power. ``make ir-sources`` places sign-off's feed points
-at exactly those crossings. On the grid of commit 9ba67a3 they are 265 on
+at exactly those crossings. On the grid of commit ff1e6d7 they are 265 on
 VDD and 257 on VSS, and ``make ir-sources-check`` on the working build
 finds the committed sources equal to them.
 
 The block's grid is designed for 2% of static drop from those points, so
 that the top's mesh keeps the rest of the 3% limit. The whole sign-off run
-of commit 9ba67a3 measured the layout at TT in the workload run:
+of commit ff1e6d7 measured the layout at TT in the workload run:
 
 ====  ====================  ==========================================
 rail  static IR drop        worst instance, at (um)
@@ -495,7 +492,7 @@ of a clock are taken in a serpentine over bands of the block, and the flops
 of each leaf in a nearest-neighbour walk. Each lane clock has 720 scan
 flops, its 722 flip-flops less the two of its reset synchronizer, and
 ``core_clk`` has 19,044 of its 19,046. The chains of the working build of
-commit 9ba67a3, from the clock-tree stage's chain record ``8_cts.chains``:
+commit ff1e6d7, from the clock-tree stage's chain record ``8_cts.chains``:
 
 ==========  ========  ==========  ================  =====================================
 chains      clock     scan flops  flops a chain     ports
@@ -509,13 +506,16 @@ chains      clock     scan flops  flops a chain     ports
 
 ``make sim-scan`` shifted through all 32 chains of the routed netlist and
 traced the 21,924 scan flops (own checks of the whole run of commit
-9ba67a3). The core chains 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 29 and 31
+ff1e6d7). The core chains 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 29 and 31
 hold 794 flops. The flops have only an inverting output, so the data
 inverts at each flop along a chain.
 
 The test runs with ``scan_mode`` at 1 throughout, so that every reset
 synchronizer passes its pin and the tester drives the resets directly.
-``scan_en`` at 1 shifts, and the clock gates then pass the clock. Shift is
+``scan_en`` at 1 shifts, and the clock gates then pass the clock. The
+tester holds ``core_rst_n`` at 1 while it shifts, as the shift mode of
+sign-off assumes, because the bypass would otherwise pass a change of the
+pin straight to ``cfg_in_ready``. Shift is
 timed at 10 ns (100 MHz) on all five clocks, the shift mode of sign-off,
 and a load of the longest chain takes 794 cycles. ``scan_en`` changes only
 while the tester holds every clock still between shift and capture, because
@@ -529,7 +529,7 @@ Open items
   specification's 80 ps of skew at SS and FF (section Clocks).
   ``signoff/pending`` lists it as clock-sinks. The hold cells are within
   the specification's limit (section Timing, Hold cells).
-- ``make liberty-check`` on the working build of commit 9ba67a3 passes
+- ``make liberty-check`` on the working build of commit ff1e6d7 passes
   every port group at SS and FF.
 - The SRAM cells are empty in the GDS, as the kit has no layout for them.
   The top's DRC sees the block's wires up to the SRAM pins and nothing
@@ -542,7 +542,7 @@ Open items
   of its own at sign-off. Its functional paths are timed in func, where
   ``scan_mode`` is 0.
 - One mutant of sign-off's mutation run survives, in the skew buffers
-  (30 of 30 and 19 of 20 caught in the whole run of commit 9ba67a3).
+  (30 of 30 and 19 of 20 caught in the whole run of commit ff1e6d7).
   The survivor, number 91, holds the reset term of a skew buffer's
   write-load logic at 0.
 - With a synchronizer model that takes a change late within the 0.8 ns

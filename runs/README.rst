@@ -40,6 +40,11 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,727 (S)  2026-12-22-skew-power.rst (S)
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,727 (S)  2026-12-22-liberty-views.rst
 2026-12-22  6      routed, ECO    +38.5 ps (S)   0          +10.7 (S)    n/a       0 (0 S)     14,623 (S)  2026-12-22-hold-release.rst (T)
+2026-12-23  6      routed, ECO    -13.3 ps       -13.3 ps   +12.0 ps     n/a       0           not kept    2026-12-23-buffer-reset.rst
+2026-12-23  6      routed, ECO    +33.6 ps       0          +12.2 ps     n/a       0           not kept    2026-12-23-buffer-reset.rst
+2026-12-23  6      routed, ECO    -3,381 ps (S)  -3,381 ps  +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst
+2026-12-23  6      routed, ECO    +41.6 ps (S)   0          +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst (sdc)
+2026-12-23  6      routed, ECO    +41.6 ps (S)   0          +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst (whole run)
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
