@@ -167,3 +167,10 @@ branches 100%. The own checks passed but for clock-sinks, which signoff/pending 
 The earlier whole runs of the same layout (commits d533a39, 36809f1 and
 9ba67a3, and c988cf6 stopped at its crossings failure) are kept only in
 this record.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit c7316d8 with an empty HOME passed 10
+of 10 in 740 s. The same on commit e380b20 had failed its early run on the
+10 ns ``set_max_delay`` (9 of 10), and on commit c988cf6 it passed 10 of 10.
