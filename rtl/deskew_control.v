@@ -19,6 +19,7 @@ module deskew_control (
   output wire [1:0]  phase,
   output wire        deskew_load,
   output wire        round_go,
+  output wire        round_skip,
   output wire        aligned,
   output wire [63:0] slip,
   output wire [15:0] stream_lane_hi,
@@ -53,6 +54,7 @@ module deskew_control (
   reg          deskew_load_q;
   reg          aligned_q;
   reg          round_go_q;
+  reg          round_skip_q;
   reg          realign_q;
   reg  [63:0]  slip_q;
   reg  [15:0]  lane_hi_q;
@@ -148,11 +150,13 @@ module deskew_control (
       deskew_load_q <= 1'b0;
       aligned_q <= 1'b0;
       round_go_q <= 1'b0;
+      round_skip_q <= 1'b0;
       realign_q <= 1'b0;
     end else begin
       deskew_load_q <= window_complete;
       realign_q <= loss;
       round_go_q <= aligned_q & ~loss & (phase_q == 2'd3) & (&avail);
+      round_skip_q <= aligned_q & ~loss & (phase_q == 2'd3) & ~(&avail);
       if (loss) begin
         aligned_q <= 1'b0;
       end else if (deskew_load_q) begin
@@ -164,6 +168,7 @@ module deskew_control (
   assign deskew_load = deskew_load_q;
   assign aligned = aligned_q;
   assign round_go = round_go_q;
+  assign round_skip = round_skip_q;
   assign realign = realign_q;
 
   // slip and lane map

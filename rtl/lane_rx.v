@@ -1,5 +1,6 @@
 module lane_rx #(
-  parameter DEPTH = 8
+  parameter DEPTH = 12,
+  parameter CENTRE = 3
 ) (
   input  wire        rx_clk,
   input  wire        rx_rst_n,
@@ -14,7 +15,8 @@ module lane_rx #(
   output wire        lane_ready,
   output wire [4:0]  fill,
   output wire        overflow,
-  output wire        warn
+  output wire        warn,
+  output wire        centred
 );
 
   // pointers count modulo SPAN in a cyclic gray code
@@ -24,10 +26,20 @@ module lane_rx #(
   localparam LIMIT = OFFSET + SPAN - 1;
   localparam [WIDTH-1:0] FIRST = OFFSET[WIDTH-1:0];
   localparam [WIDTH-1:0] LAST = LIMIT[WIDTH-1:0];
-  localparam RISK = DEPTH - 2;
   localparam [WIDTH-1:0] ENTRIES = DEPTH[WIDTH-1:0];
-  localparam [WIDTH-1:0] CROWDED = RISK[WIDTH-1:0];
   localparam [WIDTH:0] WRAP = SPAN[WIDTH:0];
+
+  // A word can be overwritten DEPTH lane cycles after its write, and it becomes
+  // visible up to 3.85 cycles after it, so it is safe to read for DEPTH - 4
+  // cycles after it becomes visible. The reads start once CENTRE + 1 words are
+  // visible, so that the fill can fall as well as rise. The warning comes two
+  // cycles before the limit, but no nearer the centre than two cycles, since a
+  // synchronizer that takes a bit an edge early or late moves a word's wait by
+  // one; at depths 4 and 6 that puts the warning at the limit itself.
+  localparam LIMIT_AGE = DEPTH - 3;
+  localparam WARN_SOON = (DEPTH - 5 > CENTRE + 2) ? DEPTH - 5 : CENTRE + 2;
+  localparam WARN_AGE = (WARN_SOON > LIMIT_AGE) ? LIMIT_AGE : WARN_SOON;
+  localparam [WIDTH-1:0] START_FILL = CENTRE + 1;
 
   localparam SETTLE = 2'd0;
   localparam REQUEST = 2'd1;
@@ -70,6 +82,17 @@ module lane_rx #(
       if (difference[WIDTH])
         difference = difference + WRAP;
       distance = difference[WIDTH-1:0];
+    end
+  endfunction
+
+  // the word at the read pointer was visible at this write pointer
+  function waiting;
+    input [WIDTH-1:0] code;
+    input [WIDTH-1:0] read;
+    reg [WIDTH-1:0] ahead;
+    begin
+      ahead = distance(code, read);
+      waiting = (ahead != {WIDTH{1'b0}}) & (ahead <= ENTRIES);
     end
   endfunction
 
@@ -119,6 +142,13 @@ module lane_rx #(
   reg  [WIDTH-1:0] read_gray;
   reg  [DEPTH-1:0] read_select;
   reg  [WIDTH-1:0] resync_code;
+  reg  [WIDTH*LIMIT_AGE-1:0] history;
+  wire [WIDTH*LIMIT_AGE+WIDTH-1:0] shifted;
+  wire [WIDTH-1:0] warn_code;
+  wire             expired;
+  wire             crowded;
+  wire             lapped;
+  reg              running;
   reg              overflow_pulse;
   reg  [99:0]      read_word;
   reg  [99:0]      word_data_reg;
@@ -311,18 +341,43 @@ module lane_rx #(
   assign core_write_code = from_gray(core_write_gray);
   assign visible = distance(core_write_code, read_code);
   assign readable = (core_write_gray != read_gray);
-  assign core_read = lane_active & lane_started & readable & ~overflow_pulse;
+  assign expired = waiting(history[WIDTH*(LIMIT_AGE-1) +: WIDTH], read_code);
+  assign shifted = {history, core_write_code};
+  assign warn_code = shifted[WIDTH*WARN_AGE +: WIDTH];
+  assign crowded = waiting(warn_code, read_code);
+  assign lapped = lane_started & lane_active & (expired | (visible > ENTRIES));
+  assign core_read = lane_active & lane_started & readable & (running | (visible >= START_FILL))
+                   & ~lapped & ~overflow_pulse;
+
+  // visible pointer history
+  // Words dropped at a start are behind the read pointer, so the history is
+  // loaded with the start pointer rather than kept from before it.
+  always @(posedge core_clk) begin
+    if (!lane_active || lane_start)
+      history <= {LIMIT_AGE{core_write_code}};
+    else
+      history <= shifted[WIDTH*LIMIT_AGE-1:0];
+  end
+
+  // centring
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !lane_active || lane_start || overflow_pulse)
+      running <= 1'b0;
+    else if (core_read)
+      running <= 1'b1;
+  end
 
   // overflow
-  // A visible fill above DEPTH means the writer has lapped the reader. The
-  // read pointer then skips to the write pointer seen in the cycle before,
-  // which empties the buffer and ends the overflow in one pulse.
+  // A word left unread for LIMIT_AGE cycles after it became visible may have
+  // been overwritten, so it is not read. The read pointer then skips to the
+  // write pointer seen in the cycle before, which empties the buffer and ends
+  // the overflow in one pulse, and the reads wait for the centre again.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       overflow_pulse <= 1'b0;
       resync_code <= FIRST;
     end else begin
-      overflow_pulse <= lane_started & lane_active & ~overflow_pulse & (visible > ENTRIES);
+      overflow_pulse <= lapped & ~overflow_pulse;
       resync_code <= core_write_code;
     end
   end
@@ -374,13 +429,11 @@ module lane_rx #(
   end
 
   // occupancy warning
-  // The fill is taken before this cycle's read, so the threshold counts the
-  // word being read.
   always @(posedge core_clk) begin
     if (!core_rst_n)
       warn_reg <= 1'b0;
     else
-      warn_reg <= lane_started & lane_active & ~overflow_pulse & (visible >= CROWDED);
+      warn_reg <= lane_started & lane_active & ~overflow_pulse & (crowded | lapped);
   end
 
   assign word_data = word_data_reg;
@@ -389,5 +442,6 @@ module lane_rx #(
   assign fill = fill_reg;
   assign overflow = overflow_pulse;
   assign warn = warn_reg;
+  assign centred = running;
 
 endmodule

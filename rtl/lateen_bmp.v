@@ -1,5 +1,5 @@
 module lateen_bmp #(
-  parameter ELASTIC_DEPTH = 6
+  parameter ELASTIC_DEPTH = 12
 ) (
   input  wire         rx_clk0,
   input  wire         rx_rst0_n,
@@ -43,6 +43,12 @@ module lateen_bmp #(
   output wire [31:0]  scan_out
 );
 
+  // elastic words held below the reads, so that a core running ahead shows
+  // in the phase word before any lane runs dry; depth 6 keeps one word, and
+  // depth 4 has no room for any
+  localparam CENTRE = (ELASTIC_DEPTH > 7) ? (ELASTIC_DEPTH - 4) / 2 - 1 :
+                      (ELASTIC_DEPTH > 5) ? 1 : 0;
+
   wire rst_n;
   wire [99:0] word_data [0:3];
   wire [3:0] word_valid;
@@ -50,6 +56,7 @@ module lateen_bmp #(
   wire [19:0] elastic_fill;
   wire [3:0] elastic_overflow;
   wire [3:0] elastic_warn;
+  wire [3:0] centred;
   wire [1599:0] stream_data;
   wire [15:0] stream_valid;
   wire [15:0] stream_marker;
@@ -68,6 +75,7 @@ module lateen_bmp #(
   wire [1:0] phase;
   wire deskew_load;
   wire round_go;
+  wire round_skip;
   wire aligned;
   wire [63:0] slip;
   wire [15:0] stream_lane_hi;
@@ -102,7 +110,8 @@ module lateen_bmp #(
 
   // lane 0
   lane_rx #(
-    .DEPTH (ELASTIC_DEPTH)
+    .DEPTH  (ELASTIC_DEPTH),
+    .CENTRE (CENTRE)
   ) u_rx0 (
     .rx_clk       (rx_clk0),
     .rx_rst_n     (rx_rst0_n),
@@ -117,7 +126,8 @@ module lateen_bmp #(
     .lane_ready   (lane_ready[0]),
     .fill         (elastic_fill[4:0]),
     .overflow     (elastic_overflow[0]),
-    .warn         (elastic_warn[0])
+    .warn         (elastic_warn[0]),
+    .centred      (centred[0])
   );
 
   lane_align u_align0 (
@@ -162,7 +172,8 @@ module lateen_bmp #(
 
   // lane 1
   lane_rx #(
-    .DEPTH (ELASTIC_DEPTH)
+    .DEPTH  (ELASTIC_DEPTH),
+    .CENTRE (CENTRE)
   ) u_rx1 (
     .rx_clk       (rx_clk1),
     .rx_rst_n     (rx_rst1_n),
@@ -177,7 +188,8 @@ module lateen_bmp #(
     .lane_ready   (lane_ready[1]),
     .fill         (elastic_fill[9:5]),
     .overflow     (elastic_overflow[1]),
-    .warn         (elastic_warn[1])
+    .warn         (elastic_warn[1]),
+    .centred      (centred[1])
   );
 
   lane_align u_align1 (
@@ -222,7 +234,8 @@ module lateen_bmp #(
 
   // lane 2
   lane_rx #(
-    .DEPTH (ELASTIC_DEPTH)
+    .DEPTH  (ELASTIC_DEPTH),
+    .CENTRE (CENTRE)
   ) u_rx2 (
     .rx_clk       (rx_clk2),
     .rx_rst_n     (rx_rst2_n),
@@ -237,7 +250,8 @@ module lateen_bmp #(
     .lane_ready   (lane_ready[2]),
     .fill         (elastic_fill[14:10]),
     .overflow     (elastic_overflow[2]),
-    .warn         (elastic_warn[2])
+    .warn         (elastic_warn[2]),
+    .centred      (centred[2])
   );
 
   lane_align u_align2 (
@@ -282,7 +296,8 @@ module lateen_bmp #(
 
   // lane 3
   lane_rx #(
-    .DEPTH (ELASTIC_DEPTH)
+    .DEPTH  (ELASTIC_DEPTH),
+    .CENTRE (CENTRE)
   ) u_rx3 (
     .rx_clk       (rx_clk3),
     .rx_rst_n     (rx_rst3_n),
@@ -297,7 +312,8 @@ module lateen_bmp #(
     .lane_ready   (lane_ready[3]),
     .fill         (elastic_fill[19:15]),
     .overflow     (elastic_overflow[3]),
-    .warn         (elastic_warn[3])
+    .warn         (elastic_warn[3]),
+    .centred      (centred[3])
   );
 
   lane_align u_align3 (
@@ -362,6 +378,7 @@ module lateen_bmp #(
     .phase            (phase),
     .deskew_load      (deskew_load),
     .round_go         (round_go),
+    .round_skip       (round_skip),
     .aligned          (aligned),
     .slip             (slip),
     .stream_lane_hi   (stream_lane_hi),
@@ -431,11 +448,16 @@ module lateen_bmp #(
     .overflow         (buffer_overflow)
   );
 
-  phase_detector u_phase (
+  phase_detector #(
+    .CENTRE (CENTRE)
+  ) u_phase (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .elastic_fill     (elastic_fill),
-    .lane_ready       (lane_ready),
+    .centred          (centred),
+    .lane_read        (word_valid),
+    .slot             (phase),
+    .round_skip       (round_skip),
     .primed           (primed),
     .fill_words       (fill_words),
     .bit_offset       (bit_offset),
