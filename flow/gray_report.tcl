@@ -16,7 +16,7 @@ foreach limit [list $spread_limit $delay_limit] {
 }
 
 # pointer width as lane_rx derives it from the buffer depth
-set depth [setting ELASTIC_DEPTH 6]
+set depth [setting ELASTIC_DEPTH 12]
 if {![string is integer -strict $depth]} {
   error "ELASTIC_DEPTH $depth is no integer"
 }

@@ -3,6 +3,22 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 6_scan
 read_timing
 
+# each reset synchronizer keeps its own bypass inverter and takes scan_mode through a buffer of its own
+# Left free, repair merged the five inverters into one INVx1 whose net crossed the die (564 ps at
+# SS). With the inverters held, it chained them into the scan_mode tree as inverter pairs instead,
+# and left nets of 420 ps between the lanes.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match "*.u_bypass_invert" $name]} {
+    set sync [string range $name 0 end-[string length ".u_bypass_invert"]]
+    set buffer [insert_buffer -buffer_cell $scan_mode_buffer -load_pins [list $name/A $sync.u_bypass/A1] \
+      -buffer_name ${sync}.scan_mode_buffer]
+    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
+  }
+}
+
 # each lane's receive unit in the channel of its skew-buffer group, so that its tree stays there
 # The whole unit goes, the read side too: the placer keeps other cells out of a region, so the read
 # multiplexer would otherwise sit outside, far from the entries it selects.
@@ -65,15 +81,6 @@ report_worst_slack -max
 report_tns
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
-
-# each reset synchronizer keeps its own bypass inverter next to its bypass gate
-# Left free, repair merged the five into one INVx1 whose net crossed the die (564 ps at SS).
-foreach inst [$block getInsts] {
-  if {[string match "*.u_bypass_invert" [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/Y"]]
-  }
-}
 
 # slew, capacitance and long wires, the scan chains and scan_en included
 estimate_parasitics -placement

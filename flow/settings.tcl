@@ -65,6 +65,7 @@ set scan_hop_tolerance 8.0
 # placement
 set reset_ports {rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n core_rst_n}
 set reset_port_buffer BUFx4f_ASAP7_75t_SL
+set scan_mode_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set place_timing_driven 1
 set place_seed 1
