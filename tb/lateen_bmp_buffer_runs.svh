@@ -12,7 +12,7 @@
   endfunction
 
   function automatic bit elastic_value(int phase);
-    return phase >= 0 && phase <= stream_elastic_limit() && phase % LANE_CLIENT_BITS == 0;
+    return phase >= stream_elastic_floor() && phase <= stream_elastic_limit() && phase % LANE_CLIENT_BITS == 0;
   endfunction
 
   // The block buffer holds at most 128 words (fill_words 0 to 128), so the
