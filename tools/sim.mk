@@ -5,7 +5,7 @@ SIM_CELLS = $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELL_DIR)/asap
   $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 SIM_SOURCES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(SIM_CELLS)
 SIM_BENCH_RUNS = $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
-SIM_DEPTHS = 4 6 8 16
+SIM_DEPTHS = 4 6 8 12 16
 SIM_PHASES = 0.1 0.5 0.9
 SIM_RANDOM_SYNC_SOURCES = $(filter-out rtl/sync_cell.v,$(SIM_SOURCES)) tb/sync_cell_random.sv
 # SIM_THREADS pins the simulator and its build, e.g. for steps that run side by side
@@ -51,33 +51,30 @@ sim-long:
 	  run $(SIM_DIR)/long/$$name.log $(SIM_SOURCES) tb/lateen_bmp_tb.sv --top lateen_bmp_tb +test=$$name +watchdog_us=2000 || status=1; \
 	done; exit $$status
 
-# depth 6 with synchronizers that capture late at random, one seed a run
+# the sign-off top with synchronizers that capture late at random, one seed a run
 sim-occupancy:
 	@mkdir -p $(SIM_DIR)/occupancy
 	@$(sim_run); status=0; seed=1; \
-	top="$(SIM_RANDOM_SYNC_SOURCES) tb/lateen_bmp_depth_tb.sv --top lateen_bmp_depth_tb -G DEPTH=6"; \
+	top="-D RANDOM_SYNC $(SIM_RANDOM_SYNC_SOURCES) tb/lateen_bmp_tb.sv --top lateen_bmp_tb"; \
 	for phase in $(SIM_PHASES); do for ppm in -20 20; do \
-	  echo "depth 6, lane phase $$phase, lanes $$ppm ppm"; \
+	  echo "lane phase $$phase, lanes $$ppm ppm"; \
 	  run $(SIM_DIR)/occupancy/normal_$${phase}_$$ppm.log $$top --seed $$seed +test=occupancy +lane_phase=$$phase +lane_ppm=$$ppm || status=1; \
 	  seed=$$((seed + 1)); \
 	done; done; \
-	echo "depth 6, each lane 0.5% fast into overflow"; \
+	echo "each lane 0.5% fast into overflow"; \
 	run $(SIM_DIR)/occupancy/overflow.log $$top --seed $$seed +test=occupancy_overflow || status=1; \
 	exit $$status
 
-# every bench run with synchronizers that capture late at random, three seeds;
-# drift is cut to 40,000 cycles, where lanes 50 ppm fast have gained two words
-# of the three that the specification's depth derivation allows at depth 6
+# every bench run with synchronizers that capture late at random, three seeds
 SIM_RANDOM_SYNC_SEEDS ?= 1 2 3
 sim-random-sync:
 	@$(sim_run); status=0; \
 	for seed in $(SIM_RANDOM_SYNC_SEEDS); do \
 	  mkdir -p $(SIM_DIR)/random-sync/seed$$seed; \
 	  for name in $(SIM_BENCH_RUNS); do \
-	    extra=""; if [ $$name = drift ]; then extra=+cycles=40000; fi; \
 	    echo "seed $$seed, $$name"; \
 	    run $(SIM_DIR)/random-sync/seed$$seed/$$name.log -D RANDOM_SYNC $(SIM_RANDOM_SYNC_SOURCES) tb/lateen_bmp_tb.sv \
-	      --top lateen_bmp_tb --seed $$seed +test=$$name $$extra +watchdog_us=2000 || status=1; \
+	      --top lateen_bmp_tb --seed $$seed +test=$$name +watchdog_us=2000 || status=1; \
 	  done; \
 	done; exit $$status
 

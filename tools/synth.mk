@@ -1,5 +1,5 @@
 BUILD ?= build
-ELASTIC_DEPTH ?= 6
+ELASTIC_DEPTH ?= 12
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
