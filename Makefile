@@ -1,4 +1,4 @@
-ELASTIC_DEPTH ?= 6
+ELASTIC_DEPTH ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/lateen_bmp.toml
@@ -20,6 +20,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/views.mk
 include tools/sim.mk
+include tools/sim_loop.mk
 include tools/sim_scan.mk
 include tools/sim_reset.mk
 include tools/gray.mk
@@ -42,7 +43,7 @@ coverage:
 early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
 
-test: bench sim-random-sync mutants coverage place pnr-gate equiv-placed early check-floorplan
+test: bench sim-loop sim-random-sync mutants coverage place pnr-gate equiv-placed early check-floorplan
 
 # own checks on the final layout
 vt-share: $(PNR_FINAL_DEF)
