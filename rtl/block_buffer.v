@@ -20,6 +20,7 @@ module block_buffer (
   reg          write_bank;
   reg          read_bank;
   reg  [1:0]   answer_bank;
+  reg          frm_data_held;
 
   wire         keep;
   wire         no_room;
@@ -37,6 +38,7 @@ module block_buffer (
   wire [1:0]   answer;
   wire [7:0]   words_in;
   wire [1023:0] bank_rdata;
+  wire         frm_clk;
 
   assign keep = rst_n & aligned;
 
@@ -218,7 +220,20 @@ module block_buffer (
   // reset folded into the bank selects
   assign answer = answer_bank & {2{rst_n}};
 
+  // the data is 0 after a cycle with no answer, so its clock runs only for an
+  // answer and the cycle after one
   always @(posedge clk) begin
+    frm_data_held <= answer[0] | answer[1];
+  end
+
+  clock_gate u_frm_gate (
+    .clk     (clk),
+    .enable  (answer[0] | answer[1] | frm_data_held | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (frm_clk)
+  );
+
+  always @(posedge frm_clk) begin
     frm_data <= (bank_rdata[511:0] & {512{answer[0]}}) | (bank_rdata[1023:512] & {512{answer[1]}});
   end
 

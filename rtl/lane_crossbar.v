@@ -1,6 +1,7 @@
 module lane_crossbar (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         aligned,
   input  wire [479:0] head,
   input  wire         head_valid,
@@ -30,6 +31,7 @@ module lane_crossbar (
   wire [7:0] position_sum;
   wire       word_start;
   wire [2:0] word_offset;
+  wire       data_clk;
 
   integer j;
 
@@ -92,14 +94,28 @@ module lane_crossbar (
   end
 
   // output register
+  // The data is 0 whenever dec_cw_valid is 0, so its clock runs only for a
+  // valid word and the cycle after one.
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (word_valid | dec_cw_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    if (!rst_n)
+      dec_cw_data <= 400'd0;
+    else
+      dec_cw_data <= word_valid ? symbols : 400'd0;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      dec_cw_data <= 400'd0;
       dec_cw_valid <= 1'b0;
       dec_cw_start <= 1'b0;
       dec_cw_offset <= 3'd0;
     end else begin
-      dec_cw_data <= word_valid ? symbols : 400'd0;
       dec_cw_valid <= word_valid;
       dec_cw_start <= word_valid & word_start;
       dec_cw_offset <= (word_valid & word_start) ? word_offset : 3'd0;

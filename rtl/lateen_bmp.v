@@ -404,6 +404,7 @@ module lateen_bmp #(
   lane_crossbar u_xbar (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .aligned          (aligned),
     .head             (head),
     .head_valid       (head_valid),

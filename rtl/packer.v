@@ -46,12 +46,34 @@ module packer (
   wire          residue_clk;
   wire          word0_clk;
   wire          word1_clk;
+  wire          first_clk;
+  wire          second_clk;
 
   assign keep = rst_n & aligned;
 
   // pin registers
-  always @(posedge clk) begin
-    block_data <= dec_blk_data;
+  // A block is used only in the cycle after it is taken with its valid while
+  // aligned, so each half's clock runs only then.
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (keep & dec_blk_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (keep & dec_blk_valid[0] & dec_blk_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always @(posedge first_clk) begin
+    block_data[256:0] <= dec_blk_data[256:0];
+  end
+
+  always @(posedge second_clk) begin
+    block_data[513:257] <= dec_blk_data[513:257];
   end
 
   // block 1 alone is not a legal pattern and is dropped

@@ -27,6 +27,9 @@ module symbol_slip (
   wire       select_follow;
   wire [31:0] window_clk;
   wire [479:0] head_next;
+  wire [15:0] head_live;
+  wire       head_clk;
+  reg        head_held;
 
   reg  [3:0] offset_low;
   reg  [3:0] offset_high;
@@ -166,14 +169,27 @@ module symbol_slip (
       assign step4 = index_step[2] ? step8[99:40] : step8[59:0];
       assign step2 = index_step[1] ? step4[59:20] : step4[39:0];
       assign head_next[30 * g +: 30] = ({30{index_even}} & step2[29:0]) | ({30{index_odd}} & step2[39:10]);
+      assign head_live[g] = index_even | index_odd;
     end
   endgenerate
 
   // head register
   // The head data needs no reset. Both final selects are 0 from the first
   // reset edge on, so the head is 0 from the second edge and whenever
-  // head_valid is 0.
+  // head_valid is 0. The head is therefore 0 after a cycle with no select,
+  // and its clock runs only for a select and the cycle after one.
   always @(posedge clk) begin
+    head_held <= |head_live;
+  end
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  ((|head_live) | head_held | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always @(posedge head_clk) begin
     head <= head_next;
   end
 
