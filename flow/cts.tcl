@@ -60,6 +60,30 @@ foreach port $reset_ports {
   set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }
 
+# each clock gate at the middle of the registers that it clocks
+# The tree builder roots a gated branch at its registers' middle and leaves the gate where the
+# placer put it, by its enable logic. On the first layout with gates on the stream's output
+# registers, a skew-buffer hold gate stood 60 um from its branch's root, its ICGx1 drove that wire
+# at 160 ps of slew, and its 105 registers came 100 ps after the tree's mean at SS.
+foreach inst [$block getInsts] {
+  if {![string match $cts_gate_master [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -126,12 +126,12 @@ set droute_seed 1
 
 # ECO on the routed database
 set eco_setup_margin 10
-# The ECO's hold repair reads the parasitics from before its own cells and wires: aiming at 10 ps,
-# trial R read +7.5 ps at FF in sign-off (a lane's scan input), under the +7.9 ps of release 1.1
-set eco_hold_margin 12
-# a hold cell goes only where its paths keep this much over the margin without it, for the wires
-# that the router changes
-set eco_hold_release_guard 3
+# Sign-off reads hold at FF some 3.5 ps below the ECO's own figure (+8.6 ps for 12.0 on the first
+# layout of the centred elastic buffers), so 10 ps leaves the 4 to 6 ps that flat timing of a top takes
+set eco_hold_margin 10
+# a hold cell goes only where its paths keep this much over the margin without it; an endpoint that the
+# router's changes leave under the margin gets one cell back from the mend
+set eco_hold_release_guard 1
 set eco_hold_mend_cell HB3xp67_ASAP7_75t_R
 # 10% under the specification's 60 ps at TT, less 4 ps for what the ECO and extraction change
 set eco_clock_slew 50
