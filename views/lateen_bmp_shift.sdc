@@ -1,33 +1,33 @@
 # shift mode of lateen_bmp, written by flow/views_sdc.tcl from constraints/lateen_bmp.shift.sdc
-# layout 10_eco.odb 42d116de9458, lateen_bmp.spef 883daf356523, lateen_bmp.v 58f698ae1f75
+# layout 10_eco.odb d35f81714422, lateen_bmp.spef 395db12aef7d, lateen_bmp.v 7179d2b84155
 
 # Budgets count from each clock's mean arrival at the registers. As in sign-off, a -max budget
 # takes the late and a -min budget the early arrival at the register nearest the mean. Set
 # view_corner to SS, TT or FF before reading (SS if unset). Figures in ps:
 #
 #   corner clock         mean    early     late  register
-#   SS     rx_clk0    161.379  146.891  175.868  u_rx0.slot[3].word[84]$_DFF_P_/CLK
-#   SS     rx_clk1    180.657  166.939  194.382  u_rx1.u_rx_reset.stage1_q$_DFF_PN0_/CLK
-#   SS     rx_clk2    172.566  157.514  187.624  u_rx2.slot[3].word[51]$_DFF_P_/CLK
-#   SS     rx_clk3    183.254  167.653  198.859  u_rx3.slot[3].word[25]$_DFF_P_/CLK
-#   SS     core_clk   271.276  250.202  292.351  u_rx3.word_data_reg[56]$_DFF_P_/CLK
-#   TT     rx_clk0    116.797  106.590  127.003  u_rx0.slot[3].word[84]$_DFF_P_/CLK
-#   TT     rx_clk1    137.884  126.542  149.243  u_rx1.slot[5].word[60]$_DFF_P_/CLK
-#   TT     rx_clk2    126.671  115.965  137.387  u_rx2.slot[3].word[16]$_DFF_P_/CLK
-#   TT     rx_clk3    132.889  121.983  143.823  u_rx3.slot[1].word[8]$_DFF_P_/CLK
-#   TT     core_clk   210.373  193.965  226.780  u_bbuf.g_bank[1].tail[436]$_DFF_P_/CLK
-#   FF     rx_clk0     93.474   85.621  101.326  u_rx0.slot[5].word[78]$_DFF_P_/CLK
-#   FF     rx_clk1    115.262  105.982  124.533  u_rx1.slot[1].word[43]$_DFF_P_/CLK
-#   FF     rx_clk2    103.094   94.725  111.466  u_rx2.slot[0].word[19]$_DFF_P_/CLK
-#   FF     rx_clk3    106.964   98.286  115.647  u_rx3.slot[2].word[16]$_DFF_P_/CLK
-#   FF     core_clk   177.722  164.526  190.919  u_slip.stream[9].word_high[37]$_DFF_P_/CLK
+#   SS     rx_clk0    190.870  173.641  208.104  u_rx0.slot[7].word[13]$_DFF_P_/CLK
+#   SS     rx_clk1    205.533  187.331  223.719  u_rx1.slot[1].word[6]$_DFF_P_/CLK
+#   SS     rx_clk2    184.190  167.293  201.046  u_rx2.slot[2].word[40]$_DFF_P_/CLK
+#   SS     rx_clk3    210.460  192.309  228.591  u_rx3.slot[6].word[92]$_DFF_P_/CLK
+#   SS     core_clk   278.550  256.490  300.611  u_skew1.g_stream[0].hold[91]$_DFF_P_/CLK
+#   TT     rx_clk0    138.843  126.182  151.507  u_rx0.slot[4].word[78]$_DFF_P_/CLK
+#   TT     rx_clk1    153.788  140.214  167.366  u_rx1.slot[10].word[5]$_DFF_P_/CLK
+#   TT     rx_clk2    133.970  121.676  146.256  u_rx2.slot[6].word[10]$_DFF_P_/CLK
+#   TT     rx_clk3    152.782  139.268  166.322  u_rx3.slot[5].word[37]$_DFF_P_/CLK
+#   TT     core_clk   215.365  198.186  232.547  u_packer.residue[222]$_DFF_P_/CLK
+#   FF     rx_clk0    111.557  101.415  121.630  u_rx0.slot[4].word[84]$_DFF_P_/CLK
+#   FF     rx_clk1    126.162  115.257  137.064  u_rx1.slot[5].word[8]$_DFF_P_/CLK
+#   FF     rx_clk2    107.509   97.715  117.301  u_rx2.slot[6].word[41]$_DFF_P_/CLK
+#   FF     rx_clk3    123.134  112.415  133.816  u_rx3.slot[1].word[65]$_DFF_P_/CLK
+#   FF     core_clk   181.595  167.768  195.421  u_bbuf.g_bank[0].head[83]$_DFF_P_/CLK
 if {![info exists ::view_corner]} {
   set ::view_corner SS
 }
 foreach {clock figures} [dict get {
-  SS {rx_clk0 {146.891 175.868} rx_clk1 {166.939 194.382} rx_clk2 {157.514 187.624} rx_clk3 {167.653 198.859} core_clk {250.202 292.351}}
-  TT {rx_clk0 {106.590 127.003} rx_clk1 {126.542 149.243} rx_clk2 {115.965 137.387} rx_clk3 {121.983 143.823} core_clk {193.965 226.780}}
-  FF {rx_clk0 {85.621 101.326} rx_clk1 {105.982 124.533} rx_clk2 {94.725 111.466} rx_clk3 {98.286 115.647} core_clk {164.526 190.919}}
+  SS {rx_clk0 {173.641 208.104} rx_clk1 {187.331 223.719} rx_clk2 {167.293 201.046} rx_clk3 {192.309 228.591} core_clk {256.490 300.611}}
+  TT {rx_clk0 {126.182 151.507} rx_clk1 {140.214 167.366} rx_clk2 {121.676 146.256} rx_clk3 {139.268 166.322} core_clk {198.186 232.547}}
+  FF {rx_clk0 {101.415 121.630} rx_clk1 {115.257 137.064} rx_clk2 {97.715 117.301} rx_clk3 {112.415 133.816} core_clk {167.768 195.421}}
 } $::view_corner] {
   lassign $figures early($clock) late($clock)
 }
