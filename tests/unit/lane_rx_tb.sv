@@ -3,6 +3,8 @@
 module lane_rx_tb;
 
   parameter int DEPTH = 8;
+  // the read centre that the top gives each depth
+  localparam int CENTRE = (DEPTH > 7) ? (DEPTH - 4) / 2 - 1 : ((DEPTH > 5) ? 1 : 0);
 
   localparam real PERIOD = 941.0;
 
@@ -48,6 +50,10 @@ module lane_rx_tb;
   int core_resets = 0;
   int max_fill = 0;
   int seed;
+  bit overflow_phase = 1'b0;
+  int overflows = 0;
+  longint core_cycle = 0;
+  longint last_overflow = -1000;
 
   // clocks
   always #(PERIOD / 2.0) core_clk = ~core_clk;
@@ -69,7 +75,8 @@ module lane_rx_tb;
   );
 
   lane_rx #(
-    .DEPTH (DEPTH)
+    .DEPTH  (DEPTH),
+    .CENTRE (CENTRE)
   ) dut (
     .rx_clk       (rx_clk),
     .rx_rst_n     (rx_rst_n),
@@ -147,9 +154,21 @@ module lane_rx_tb;
       fail($sformatf("fill %0d above depth", fill));
     if (fill > max_fill)
       max_fill = fill;
-    if (overflow)
-      fail("overflow");
-    if (warn)
+    core_cycle++;
+    // An overflow is allowed only while the lane runs fast on purpose. Its
+    // skip empties the buffer in one pulse, so the next overflow needs the
+    // buffer to fill past the centre again, hundreds of cycles later. Depth 4
+    // has no room above its reads: a lane two words ahead overflows it at once.
+    if (overflow) begin
+      if (!overflow_phase)
+        fail("overflow");
+      else if (DEPTH > 4 && core_cycle - last_overflow < 16)
+        fail($sformatf("overflow pulse %0d cycles after the one before", core_cycle - last_overflow));
+      overflows++;
+      last_overflow = core_cycle;
+      fresh_start = 1'b1;
+    end
+    if (warn && !overflow_phase)
       warn_count++;
     if (word_valid && !lane_ready)
       fail("word_valid without lane_ready");
@@ -297,6 +316,17 @@ module lane_rx_tb;
       core_cycles(100);
     end
 
+    // a lane 5,000 ppm fast into overflow again and again: every word read is
+    // the next kept word, and every overflow is a single pulse
+    overflow_phase = 1'b1;
+    steady(-5000.0, 10, 2000);
+    if (overflows < 5)
+      fail($sformatf("only %0d overflows in the fast run", overflows));
+    // a lane reset brings the fill back to the centre for the drain
+    lane_pulse(1000.0);
+    wait_ready();
+    overflow_phase = 1'b0;
+
     // drain
     steady(20.0, 2, 1000);
     traffic_on = 1'b0;
@@ -311,8 +341,8 @@ module lane_rx_tb;
     if (DEPTH >= 16 && warn_count > 0)
       fail($sformatf("%0d occupancy warnings at depth %0d", warn_count, DEPTH));
 
-    $display("lane_rx_tb depth %0d seed %0d: %0d words read, %0d flushed, %0d first words kept, %0d lane resets, %0d core resets, max fill %0d, %0d warnings",
-             DEPTH, seed, words_out, words_lost, first_words, lane_resets, core_resets, max_fill, warn_count);
+    $display("lane_rx_tb depth %0d centre %0d seed %0d: %0d words read, %0d flushed, %0d first words kept, %0d lane resets, %0d core resets, max fill %0d, %0d warnings, %0d overflows",
+             DEPTH, CENTRE, seed, words_out, words_lost, first_words, lane_resets, core_resets, max_fill, warn_count, overflows);
     if (errors > 0)
       $fatal(1, "lane_rx_tb FAILED with %0d errors", errors);
     $display("lane_rx_tb PASSED");
