@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 failing case worked through the plan. A second reading of the plan added the
 cases S1 to S3, the four-state reset simulation found S4, and a count of the
-occupancy warnings in the bench runs found S5, and the whole sign-off run on the third layout of the frozen RTL and the router's report found C1 to C5. The test or run that covers
+occupancy warnings in the bench runs found S5, and the whole sign-off run on the third layout of the frozen RTL and the router's report found C1 to C5. Runs with lanes a few tens of ppm fast and no DPLL found S6, and lane resets under a DPLL model found S7. The test or run that covers
 each is named as it stands in the testbench (``+test=`` runs of the sign-off
 bench, and make targets of the project).
 
@@ -23,10 +23,11 @@ bench, and make targets of the project).
        4 and 6, and a lane that started earlier slips a word at every phase
        step.
      - serious
-     - Each lane's core side reads as soon as a word is visible and carries
-       its own valid. The skew buffers absorb start differences.
+     - Each lane's core side reads on its own, from a centre of visible
+       words, and carries its own valid. The skew buffers absorb start
+       differences.
      - ``+test=lane_start`` at the default depth, and ``make sim-depth`` at
-       depths 4, 8 and 16 with lane phases 0.1, 0.5 and 0.9 cycle, starts 0,
+       depths 4, 6, 8, 12 and 16 with lane phases 0.1, 0.5 and 0.9 cycle, starts 0,
        3, 17 and 250 cycles apart and lanes 20 ppm off for 100,000 cycles
    * - R2
      - A lane reset alone stalls every lane's reads, and the other lanes
@@ -103,7 +104,7 @@ bench, and make targets of the project).
        chains and the block 32.
      - The floorplan and scan check on the placed design, and ``make
        sim-scan`` through all 32 chains of the final netlist at the chosen
-       depth of 6. No layout was built at depth 16, so the shift simulation
+       depth of 12. No layout was built at depth 16, so the shift simulation
        at 16 has not been run.
    * - R12
      - The sizing step of two entries is larger than planned.
@@ -124,16 +125,21 @@ bench, and make targets of the project).
      - serious
      - Pulls are answered with ``frm_valid`` low until the buffer is primed
        at SETPOINT, and the block-buffer term is left out of the phase word
-       until then.
+       until then. See also S7.
      - ``make sim-long``, ``+test=reset_dpll``: a lane reset in mid-traffic
-       with the framer pulling and a DPLL model in the bench
+       with the framer pulling and a DPLL model in the bench; ``make
+       sim-loop``, ``+test=loop_reset``
    * - S3
      - Depth 4, chosen for size, loses a word before the phase word can
        show drift.
      - serious
-     - A minimum depth of 6 is derived in the specification, and the depth
-       is chosen for size only among 6 to 16.
-     - The depth derivation in the specification; ``make sim-depth``
+     - A word that may have been overwritten is never read, at any depth
+       (S6). The depth derivation in the specification gives 12 for a
+       reserve below the centre and room for a skipped round above it, and
+       the design uses 12. Depth 4 stays accepted, with no room above its
+       reads.
+     - The depth derivation in the specification; ``make sim-depth``;
+       ``make sim-loop``, ``+test=drift_overflow``
    * - S4
      - After power-up with a lane held in reset, the lane's flush
        acknowledge is undefined, and the core's flush handshake acted on it
@@ -152,11 +158,37 @@ bench, and make targets of the project).
        steady running every write saw two entries more in use than were
        unread.
      - minor
-     - The warning is taken on the core side from the visible fill, at
-       ``ELASTIC_DEPTH`` - 3 words, the fill of a lane whose gain on the
-       reads has used up the depth derivation's margin for lane wander. The read pointer and the warning no longer cross
-       into or out of the lane clock.
+     - The warning is taken on the core side from the time for which the
+       unread word at the read pointer has been visible, two cycles short
+       of the overflow at depth 8 and above. The read pointer and the
+       warning no longer cross into or out of the lane clock.
      - ``make sim-occupancy``
+   * - S6
+     - The elastic buffers hand over overwritten words before they report
+       an overflow: the visible fill lags the write pointer by up to 3.85
+       lane cycles, so a lane a few tens of ppm fast laps entries that the
+       core still reads while the visible fill is below the overflow.
+     - serious
+     - The core keeps the synchronized write pointer of the last
+       ``ELASTIC_DEPTH`` - 3 cycles and does not read a word that was
+       already visible that long ago; that is the overflow, which drops the
+       alignment.
+     - ``make sim-loop``, ``+test=drift_overflow``: one lane or all four 30
+       to 220 ppm fast with no DPLL, at depths 6, 8, 12 and 16, no wrong
+       word before the overflow
+   * - S7
+     - A core that runs ahead does not show in the phase word until a read
+       round is skipped, and the round's shortfall can then be taken back
+       only as elastic gain, which depth 6 cannot hold: with a DPLL model a
+       lane reset ends in elastic overflow and wrong data.
+     - serious
+     - The elastic buffers are read from a centre, so their term falls
+       when the core runs ahead; the phase word adds the words that the
+       skew buffers gained since priming; the default depth is 12, whose
+       room above the centre holds a skipped round.
+     - ``make sim-loop``, ``+test=loop_reset``: a lane reset in mid-traffic
+       with a DPLL model closed from power-up, lanes -250 to +150 ppm off,
+       at depths 6, 8, 12 and 16
    * - C1
      - The DRC deck marks M4 spacing (40 nm) and width (44 nm) at the pin
        edges of the skew-buffer SRAMs.

@@ -9,9 +9,10 @@ block's lower arm, and its DPLL beside the block, which it clocks through
 ``core_clk``. The ports, registers and reset behaviour are given in the
 Lateen-BMP interface, and the function in the Lateen-BMP specification.
 
-Every layout figure in these notes is of the layout of commit ff1e6d7
-(routed DEF d07aca8b766b), in which the block buffer refuses a word that
-finds no room and ``cfg_in_ready`` is gated by the core's internal reset.
+Every layout figure in these notes is of the layout of commit 05fe3b8
+(routed DEF 55756c547025), at the default elastic depth of 12, with the
+elastic buffers read from their centre and clock gates on the decoder
+input, head, codeword output and framer data registers.
 A figure comes either from a make target on the working build of that
 commit or from the whole sign-off run of that commit, and each table and
 figure names its source. The pin table and the current map are generated
@@ -72,7 +73,7 @@ the L on the layers below. Each face carries one layer. VDD and VSS are
 pins of use POWER and GROUND on their M7 straps (25 and 26 straps). The
 generator fails when a pin of a group lies off its face or its layer. The
 table is that of ``make abstract`` (in ``make views``) on the working build
-of commit ff1e6d7:
+of commit 05fe3b8:
 
 ===================================================  ===========  =====  =====
 pins                                                 face         layer  count
@@ -100,10 +101,10 @@ above the 0.192 um grid, for M6, and an MY block's x origin lies on the
 grid, for M5. Mirrored, the notch lies at the south-east (MX), the
 north-west (MY) or the south-west (R180). The router needs every pin on a
 track, because ASAP7 keeps wires in the preferred direction on the tracks.
-``make top-trial`` on the working build of commit ff1e6d7 routes the
-block alone and in the transport processor's column of four, and ``make
-top-trial-flips`` on the build of the whole run of commit d533a39, whose
-routed DEF is the same, routes the mirrored arrangements:
+``make top-trial`` on the working build of commit fac8507 (the layout of
+commit 05fe3b8) routes the block alone and in the transport processor's
+column of four, and ``make top-trial-flips`` on the same build routes the
+mirrored arrangements:
 
 ===========  ==========================  =====  =======  =======
 arrangement  placements                  nets   markers  verdict
@@ -135,18 +136,18 @@ register, the write side of its elastic buffer with the write pointer, the
 lane side of the flush handshake and the lane's reset synchronizer. The
 ``core_clk`` tree clocks everything else, the twelve SRAMs included. The
 table below is over the flip-flop clock pins, from ``make clock-report`` on
-the working build of commit ff1e6d7 with its routed parasitics. Insertion
+the working build of commit 05fe3b8 with its routed parasitics. Insertion
 and skew are given at SS and FF, and the clock slew at TT, which the report
 takes over every clock pin, the SRAMs' included.
 
 ==========  =====  ========  ========  =======  ========  ========  =======  =======
 tree        flops  SS mean   SS max    SS skew  FF mean   FF max    FF skew  TT slew
 ==========  =====  ========  ========  =======  ========  ========  =======  =======
-rx_clk0       722  161.4 ps  168.0 ps  17.2 ps  93.5 ps   102.3 ps  14.4 ps  28.0 ps
-rx_clk1       722  180.7 ps  202.8 ps  38.3 ps  115.3 ps  125.0 ps  20.8 ps  32.4 ps
-rx_clk2       722  172.6 ps  179.4 ps  13.5 ps  103.1 ps  112.0 ps  15.3 ps  31.0 ps
-rx_clk3       722  183.3 ps  194.0 ps  33.0 ps  107.0 ps  112.9 ps  14.6 ps  28.4 ps
-core_clk    19046  271.3 ps  298.2 ps  66.5 ps  177.8 ps  195.4 ps  44.9 ps  47.3 ps
+rx_clk0      1330  190.9 ps  208.2 ps  61.9 ps  111.6 ps  125.4 ps  35.6 ps  32.8 ps
+rx_clk1      1330  205.5 ps  222.4 ps  62.6 ps  126.2 ps  138.5 ps  34.1 ps  34.1 ps
+rx_clk2      1330  184.2 ps  201.3 ps  61.6 ps  107.5 ps  121.2 ps  35.8 ps  37.5 ps
+rx_clk3      1330  210.5 ps  229.8 ps  61.4 ps  123.1 ps  135.4 ps  33.3 ps  38.9 ps
+core_clk    19326  278.6 ps  312.3 ps  68.9 ps  181.6 ps  206.3 ps  48.2 ps  50.4 ps
 ==========  =====  ========  ========  =======  ========  ========  =======  =======
 
 The specification's limits are 350 ps of insertion and 80 ps of skew at SS
@@ -154,17 +155,17 @@ and FF, and 60 ps of clock slew at TT, and every tree meets them over its
 flip-flops. The SRAMs are clocked ahead of the registers that feed them,
 to meet the macros' 50 ps of input hold with few hold cells. The flow aims
 at a lead of 100 ps at SS. ``make clock-report`` gives the lead of each
-macro, from 77.1 to 137.1 ps at SS and from 35.5 to 80.3 ps at FF.
+macro, from 77.3 to 111.5 ps at SS and from 38.0 to 62.0 ps at FF.
 
 Over every sink, the SRAM clock pins included, the core tree misses the
 specification's 80 ps of skew. ``make clock-sinks`` on the same build finds
-152.1 ps at SS, with insertion from 146.1 to 298.2 ps, and 89.2 ps at FF,
-over 19,058 sinks. ``signoff/pending`` lists this miss as clock-sinks. The
+153.7 ps at SS, with insertion from 158.6 to 312.3 ps, and 91.9 ps at FF,
+over 19,338 sinks. ``signoff/pending`` lists this miss as clock-sinks. The
 lane trees have no other sinks and give the same figures.
 
 The mean arrivals at all three corners below are those that the mode
 constraints carry, written by ``make views`` on the working build of
-commit ff1e6d7 (header of ``lateen_bmp_func.sdc`` in ``views/``). They are
+commit 05fe3b8 (header of ``lateen_bmp_func.sdc`` in ``views/``). They are
 measured as sign-off and the port budgets count them, over every register
 of the clock, with the early and late arrival at the register nearest the
 mean:
@@ -172,11 +173,11 @@ mean:
 ==========  ========  ========  ========  ====================
 tree        SS        TT        FF        nearest register, SS
 ==========  ========  ========  ========  ====================
-rx_clk0     161.4 ps  116.8 ps  93.5 ps   146.9 to 175.9 ps
-rx_clk1     180.7 ps  137.9 ps  115.3 ps  166.9 to 194.4 ps
-rx_clk2     172.6 ps  126.7 ps  103.1 ps  157.5 to 187.6 ps
-rx_clk3     183.3 ps  132.9 ps  107.0 ps  167.7 to 198.9 ps
-core_clk    271.3 ps  210.4 ps  177.7 ps  250.2 to 292.4 ps
+rx_clk0     190.9 ps  138.8 ps  111.6 ps  173.6 to 208.1 ps
+rx_clk1     205.5 ps  153.8 ps  126.2 ps  187.3 to 223.7 ps
+rx_clk2     184.2 ps  134.0 ps  107.5 ps  167.3 to 201.0 ps
+rx_clk3     210.5 ps  152.8 ps  123.1 ps  192.3 to 228.6 ps
+core_clk    278.6 ps  215.4 ps  181.6 ps  256.5 to 300.6 ps
 ==========  ========  ========  ========  ====================
 
 Core clock
@@ -184,8 +185,8 @@ Core clock
    block's. The registers of the decoder, the framer, the DPLL's phase input
    and the top's configuration logic that exchange data with the block must be
    clocked at the block's mean arrival, counted from the block's
-   ``core_clk`` pin: 271.3 ps later than that pin at SS, 210.4 ps at TT and
-   177.7 ps at FF. Each port's clock comes from its own DPLL, so the four
+   ``core_clk`` pin: 278.6 ps later than that pin at SS, 215.4 ps at TT and
+   181.6 ps at FF. Each port's clock comes from its own DPLL, so the four
    blocks are not balanced against each other.
 
 Lane clocks
@@ -200,18 +201,18 @@ The Liberty models carry each tree as the clock pin's least and largest
 clock-tree path, which a tree builder at the top takes as the pin's
 insertion. The least figure includes the SRAMs' clock pins. These are the
 models' own figures for a sharp rising edge at the pin, read from the
-models in ``views/`` of commit ff1e6d7 by ``make liberty-table``. Their
-largest lies up to 24 ps below the clock report's largest for the lanes,
-and within 2 ps of it for ``core_clk``.
+models in ``views/`` of commit 05fe3b8 by ``make liberty-table``. Their
+largest lies up to 23 ps below the clock report's largest for the lanes,
+and within 1 ps of it for ``core_clk``.
 
 ==========  =================  =================  =================
 clock pin   SS, least to most  TT, least to most  FF, least to most
 ==========  =================  =================  =================
-rx_clk0     126.0 to 151.6 ps  94.4 to 112.6 ps   76.5 to 95.9 ps
-rx_clk1     150.2 to 200.1 ps  116.1 to 150.1 ps  97.2 to 123.3 ps
-rx_clk2     132.7 to 157.1 ps  100.9 to 120.4 ps  83.7 to 103.7 ps
-rx_clk3     127.1 to 169.8 ps  101.2 to 128.1 ps  86.2 to 105.7 ps
-core_clk    137.3 to 299.5 ps  115.7 to 231.5 ps  101.3 to 196.4 ps
+rx_clk0     121.2 to 194.4 ps  94.4 to 147.6 ps   79.8 to 122.0 ps
+rx_clk1     149.3 to 222.7 ps  116.7 to 168.8 ps  99.1 to 139.7 ps
+rx_clk2     118.8 to 190.9 ps  91.3 to 144.0 ps   76.4 to 118.6 ps
+rx_clk3     134.3 to 207.3 ps  105.5 to 157.2 ps  89.6 to 129.7 ps
+core_clk    149.6 to 312.8 ps  124.7 to 238.3 ps  109.1 to 207.0 ps
 ==========  =================  =================  =================
 
 Timing
@@ -269,40 +270,40 @@ would take the pin straight to the gate, a path that the 800 ps bound and
 the 4 ns output budget can never both meet, so the shift constraints hold
 ``core_rst_n`` at 1, as the tester does while it shifts.
 
-The whole sign-off run of commit ff1e6d7 finds the layout's worst setup
-slack at +41.6 ps (func, SS, at the packer's ``u_packer.residue[78]``) and
-its worst hold slack at +10.3 ps (FF, func and shift), on the scan input of
-lane 2's slot register ``u_rx2.slot[1].word[73]``. Flat timing of a top
-reads hold inside a block some picoseconds worse than the block alone, and
-the routed hold ECO's margin of 12 ps leaves that room.
+The whole sign-off run of commit fac8507 finds the layout's worst setup
+slack at +22.4 ps (func, SS, into the phase word's register
+``u_phase.dpll_phase[5]``) and its worst hold slack at +7.3 ps (FF, func
+and shift), on the scan input of lane 2's slot register
+``u_rx2.slot[1].word[40]``. Flat timing of a top reads hold inside a block
+some picoseconds worse than the block alone, and the routed hold ECO's
+margin of 10 ps leaves that room.
 
 Hold cells
 ~~~~~~~~~~
 
-The routed layout has 1,825 hold cells of 159.6 um2 in all, under the
+The routed layout has 1,917 hold cells of 168.3 um2 in all, under the
 specification's 2,200. ``make hold-cells`` on the working build of commit
-ff1e6d7 sorts them by the endpoints they delay:
+05fe3b8 sorts them by the endpoints they delay:
 
 =======================  =====  ========
 class                    cells  area um2
 =======================  =====  ========
-functional, u_packer       514      45.1
-functional, u_slip         403      35.4
-scan inputs                318      27.8
-SRAM inputs                152      13.3
-functional, u_rx0          114       9.7
-functional, u_rx2          109       9.4
-functional, u_skew0         68       5.9
-functional, u_bbuf          51       4.5
-functional, u_config        28       2.5
-functional, u_skew2         22       1.9
-functional, top             19       1.6
-functional, u_rx1           14       1.2
-functional, u_phase          7       0.6
-functional, u_skew1          4       0.3
-functional, u_deskew         1       0.1
-functional, u_align3         1       0.1
-all hold cells            1825     159.6
+functional, u_packer       823      72.8
+functional, u_slip         497      43.2
+scan inputs                267      23.4
+functional, u_rx3           91       8.0
+functional, u_rx0           44       3.8
+functional, u_rx1           38       3.4
+SRAM inputs                 37       3.2
+functional, u_deskew        30       2.5
+functional, u_rx2           29       2.6
+functional, u_bbuf          21       1.8
+functional, u_skew3         20       1.7
+functional, top              8       0.7
+functional, u_config         7       0.6
+mixed                        4       0.3
+functional, u_phase          1       0.1
+all hold cells            1917     168.3
 =======================  =====  ========
 
 Liberty models
@@ -319,29 +320,28 @@ uncertainty, and needs no budget of the block's.
 
 With sharp edges and no load, the worst checks and the spread of the
 clock-to-output delays of each group in the models in ``views/`` of commit
-ff1e6d7, as ``make liberty-table`` reads them, are:
+05fe3b8, as ``make liberty-table`` reads them, are:
 
 ===================================  ===================  ===================  ===================
 inputs                               SS, setup and hold   TT, setup and hold   FF, setup and hold
 ===================================  ===================  ===================  ===================
-``serdesK_data``, ``serdesK_valid``  172.2 ps, 119.5 ps   84.1 ps, 99.6 ps     39.3 ps, 87.8 ps
-``dec_blk_*``                        -41.1 ps, 179.8 ps   -51.0 ps, 152.7 ps   -54.6 ps, 138.8 ps
-``frm_pull``                         -41.6 ps, 135.1 ps   -50.9 ps, 112.0 ps   -52.0 ps, 103.1 ps
-``cfg_in_*``, ``cfg_out_ready``      23.8 ps, 189.0 ps    -15.8 ps, 157.0 ps   -34.2 ps, 140.5 ps
+``serdesK_data``, ``serdesK_valid``  36.8 ps, 110.8 ps    6.7 ps, 89.6 ps      -2.4 ps, 79.2 ps
+``dec_blk_*``                        81.2 ps, 209.8 ps    35.6 ps, 168.3 ps    10.6 ps, 147.4 ps
+``frm_pull``                         -79.8 ps, 174.3 ps   -78.6 ps, 141.4 ps   -75.3 ps, 128.1 ps
+``cfg_in_*``, ``cfg_out_ready``      0.1 ps, 205.6 ps     -22.6 ps, 167.0 ps   -34.1 ps, 147.9 ps
 ===================================  ===================  ===================  ===================
 
 ===================================  ==================  ==================  ==================
 outputs                              clock to output SS  clock to output TT  clock to output FF
 ===================================  ==================  ==================  ==================
-``dec_cw_*``                         386.7 to 542.7 ps   291.0 to 392.4 ps   238.3 to 308.1 ps
-``frm_data``, ``frm_valid``          378.4 to 581.6 ps   281.1 to 411.7 ps   227.6 to 318.7 ps
-``dpll_phase``                       438.7 to 571.1 ps   323.1 to 404.7 ps   256.4 to 310.6 ps
-``cfg_in_ready``, ``cfg_out_*``      399.5 to 512.3 ps   297.7 to 364.3 ps   237.5 to 292.0 ps
+``dec_cw_*``                         390.3 to 621.8 ps   293.9 to 443.9 ps   239.5 to 342.6 ps
+``frm_data``, ``frm_valid``          393.4 to 617.3 ps   290.3 to 436.8 ps   233.6 to 337.3 ps
+``dpll_phase``                       467.5 to 568.7 ps   340.0 to 414.2 ps   268.4 to 326.9 ps
+``cfg_in_ready``, ``cfg_out_*``      394.7 to 487.4 ps   296.4 to 357.3 ps   240.5 to 287.7 ps
 ===================================  ==================  ==================  ==================
 
 The ``cfg_in_ready`` row includes the output's gate. The same models also
-carry a combinational arc from ``core_rst_n`` to ``cfg_in_ready``, of 147.0
-to 164.8 ps at SS and 87.7 to 98.6 ps at FF.
+carry a combinational arc from ``core_rst_n`` to ``cfg_in_ready``.
 
 The hold checks are large because an input reaches its register sooner
 than the clock reaches it through the tree. A lane word must therefore
@@ -359,18 +359,18 @@ Gray buses
 The Gray pointer buses of the elastic buffers cross from each lane clock
 to ``core_clk`` inside the block and need nothing from the top. The read
 pointer stays in the core (design review S5), so there are four buses, the
-write pointer of each lane. ``make gray-report`` on the working build of
-commit ff1e6d7, with its routed parasitics, finds every bus within both
-limits at both corners:
+write pointer of each lane. ``make gray-report``, one of the own checks of
+the whole sign-off run of commit fac8507, with the routed parasitics, finds
+every bus within both limits at both corners:
 
 ==============================  ==========  ==========  ======
 worst over the four buses       SS          FF          limit
 ==============================  ==========  ==========  ======
-spread at the first stage       16.8 ps     7.4 ps      150 ps
-launch to first stage           125.7 ps    58.2 ps     800 ps
+spread at the first stage       17.2 ps     6.4 ps      150 ps
+launch to first stage           127.9 ps    59.4 ps     800 ps
 ==============================  ==========  ==========  ======
 
-Lane 3's bus sets the spread and lane 0's the delay, at both corners.
+Lane 1's bus sets the spread and the delay, at both corners.
 
 Power
 -----
@@ -382,23 +382,23 @@ under Pins). The top's M8 straps are expected east to west on a pitch of
 21.6 k um in the block's coordinates, with vias at every crossing of a
 block strap of the same net. These are the figures of the Lateen-BMP
 interface, section Power. ``make ir-sources`` places sign-off's feed points
-at exactly those crossings. On the grid of commit ff1e6d7 they are 265 on
+at exactly those crossings. On the grid of commit 05fe3b8 they are 265 on
 VDD and 257 on VSS, and ``make ir-sources-check`` on the working build
 finds the committed sources equal to them.
 
 The block's grid is designed for 2% of static drop from those points, so
 that the top's mesh keeps the rest of the 3% limit. The whole sign-off run
-of commit ff1e6d7 measured the layout at TT in the workload run:
+of commit fac8507 measured the layout at TT in the workload run:
 
 ====  ====================  ==========================================
 rail  static IR drop        worst instance, at (um)
 ====  ====================  ==========================================
-VDD   1.63% (11.4 mV)       ``core_clk`` clock buffer ``clkbuf_hook_63``, (178.8, 75.3)
-VSS   1.73% (12.1 mV)       ``core_clk`` clock buffer ``clkbuf_hook_29``, (179.0, 75.6)
+VDD   1.10% (7.68 mV)       ``rx_clk3`` clock buffer ``clkbuf_leaf_1_u_rx3__1436_``, (78.0, 3.5)
+VSS   1.54% (10.8 mV)       ``rx_clk3`` clock buffer ``clkbuf_leaf_2_rx_clk3``, (78.0, 3.2)
 ====  ====================  ==========================================
 
 The power per instance of that run, with every clock at 941 ps and a
-fixed power for each SRAM, is 165.6 mW, of which 124.9 mW is the SRAMs'
+fixed power for each SRAM, is 165.5 mW, of which 125.0 mW is the SRAMs'
 and 1.6 mW leakage. The SRAMs' figure rests on their typical views and a
 fixed power for each macro, so it and the drop are estimates.
 
@@ -434,6 +434,35 @@ or a decoder that falls late after priming leaves underflows, so the set
 point should not be below about 22,600 bits. The default of 32,768 bits
 leaves room both ways.
 
+Client-recovery DPLL
+--------------------
+
+The DPLL steers ``core_clk`` so that ``dpll_phase`` stays near 0 (Lateen-BMP
+specification, section Units and pipeline, phase_detector). The elastic
+buffers then sit at their centre, 3 lane words a lane at the default depth,
+so a core that runs ahead of the lanes lowers the word by 376 bits for each
+word a lane before any lane runs dry, and one that runs behind raises it by
+as much before the occupancy warning is near. A core that runs more than 3
+words a lane ahead takes words out of the skew buffers, which the word also
+shows, and once a read round is skipped the buffers can take the round's 16
+lane words back only as elastic gain, which the 4 words a lane of room above
+the centre hold. At 50 ppm a lane word passes in 20,000 cycles, so a loop
+that answers the word within a few thousand cycles never uses that room.
+Before alignment and until the block buffer is primed the word is the elastic
+term alone, which is signed, so the loop can lock the core to the lanes from
+power-up.
+
+The DPLL model in the testbench (runs ``loop_reset``) acts on a 1,024-cycle
+moving average of the word with 0.3 ppm a bit proportional and 2 x 10^-6 ppm
+a bit a cycle integral gain, limited to 400 ppm either side of the lanes,
+and steers the core from power-up. With it, a lane reset in mid-traffic is
+followed by a new alignment and by running with no skipped read round, no
+elastic overflow and no underflow, at lane offsets from -250 to +150 ppm, at
+the default depth and at depths 6, 8 and 16 (``make sim-loop``). At depths
+below 12 the room above the centre cannot hold a skipped round, so there the
+loop must keep a core that runs ahead within the reserve, which the model
+does in those runs.
+
 Resets
 ------
 
@@ -461,8 +490,9 @@ core          The synchronizer releases on a rising ``core_clk`` edge, and the c
               ``frm_valid`` low, since the block buffer is not primed. ``dpll_phase`` leaves 0.
 lane K        The synchronizer releases on a rising ``rx_clkK`` edge, and the lane leaves
               reset at the next one. The SerDes word sampled at that edge is written to the
-              elastic buffer, but the core starts reading the lane at the write pointer it
-              sees two to six core cycles after the release, so the lane starts empty. A
+              elastic buffer, but the core starts from the write pointer it sees two to
+              six core cycles after the release and reads once the lane's centre is
+              filled, so the words from before are dropped. A
               lane reset drops the alignment of all sixteen PCS lanes, and the block aligns
               again within two marker periods.
 ============  ==============================================================================
@@ -489,26 +519,25 @@ mixes clocks. The chain ports alternate along the south edge (table South
 edge under Pins). The chains are stitched after placement and stitched
 again after the clock tree, in the order of the tree's leaves: the leaves
 of a clock are taken in a serpentine over bands of the block, and the flops
-of each leaf in a nearest-neighbour walk. Each lane clock has 720 scan
-flops, its 722 flip-flops less the two of its reset synchronizer, and
-``core_clk`` has 19,044 of its 19,046. The chains of the working build of
-commit ff1e6d7, from the clock-tree stage's chain record ``8_cts.chains``:
+of each leaf in a nearest-neighbour walk. Each lane clock has 1,328 scan
+flops, its 1,330 flip-flops less the two of its reset synchronizer, and
+``core_clk`` has 19,324 of its 19,326. The chains of the working build of
+commit 05fe3b8, from the clock-tree stage's chain record ``8_cts.chains``:
 
 ==========  ========  ==========  ================  =====================================
 chains      clock     scan flops  flops a chain     ports
 ==========  ========  ==========  ================  =====================================
-0 and 1     rx_clk0   720         360               ``scan_in[1:0]``, ``scan_out[1:0]``
-2 and 3     rx_clk1   720         360               ``scan_in[3:2]``, ``scan_out[3:2]``
-4 and 5     rx_clk2   720         360               ``scan_in[5:4]``, ``scan_out[5:4]``
-6 and 7     rx_clk3   720         360               ``scan_in[7:6]``, ``scan_out[7:6]``
-8 to 31     core_clk  19,044      793, 794 on 12    ``scan_in[31:8]``, ``scan_out[31:8]``
+0 and 1     rx_clk0   1,328       664               ``scan_in[1:0]``, ``scan_out[1:0]``
+2 and 3     rx_clk1   1,328       664               ``scan_in[3:2]``, ``scan_out[3:2]``
+4 and 5     rx_clk2   1,328       664               ``scan_in[5:4]``, ``scan_out[5:4]``
+6 and 7     rx_clk3   1,328       664               ``scan_in[7:6]``, ``scan_out[7:6]``
+8 to 31     core_clk  19,324      805, 806 on 4     ``scan_in[31:8]``, ``scan_out[31:8]``
 ==========  ========  ==========  ================  =====================================
 
 ``make sim-scan`` shifted through all 32 chains of the routed netlist and
-traced the 21,924 scan flops (own checks of the whole run of commit
-ff1e6d7). The core chains 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 29 and 31
-hold 794 flops. The flops have only an inverting output, so the data
-inverts at each flop along a chain.
+traced the 24,636 scan flops (own checks of the whole run of commit
+fac8507). The core chains 13, 19, 25 and 31 hold 806 flops. The flops have
+only an inverting output, so the data inverts at each flop along a chain.
 
 The test runs with ``scan_mode`` at 1 throughout, so that every reset
 synchronizer passes its pin and the tester drives the resets directly.
@@ -517,7 +546,7 @@ tester holds ``core_rst_n`` at 1 while it shifts, as the shift mode of
 sign-off assumes, because the bypass would otherwise pass a change of the
 pin straight to ``cfg_in_ready``. Shift is
 timed at 10 ns (100 MHz) on all five clocks, the shift mode of sign-off,
-and a load of the longest chain takes 794 cycles. ``scan_en`` changes only
+and a load of the longest chain takes 806 cycles. ``scan_en`` changes only
 while the tester holds every clock still between shift and capture, because
 it is bounded at the shift period and not timed at speed. Capture takes
 ``scan_en`` at 0.
@@ -529,7 +558,7 @@ Open items
   specification's 80 ps of skew at SS and FF (section Clocks).
   ``signoff/pending`` lists it as clock-sinks. The hold cells are within
   the specification's limit (section Timing, Hold cells).
-- ``make liberty-check`` on the working build of commit ff1e6d7 passes
+- ``make liberty-check`` on the working build of commit 05fe3b8 passes
   every port group at SS and FF.
 - The SRAM cells are empty in the GDS, as the kit has no layout for them.
   The top's DRC sees the block's wires up to the SRAM pins and nothing
@@ -541,10 +570,13 @@ Open items
 - A capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a mode
   of its own at sign-off. Its functional paths are timed in func, where
   ``scan_mode`` is 0.
-- One mutant of sign-off's mutation run survives, in the skew buffers
-  (30 of 30 and 19 of 20 caught in the whole run of commit ff1e6d7).
-  The survivor, number 91, holds the reset term of a skew buffer's
-  write-load logic at 0.
+- Three mutants of sign-off's mutation run survive (29 of 30 and 18 of 20
+  caught in the whole run of commit fac8507): number 17 holds a bit of lane
+  2's elastic resync pointer at 1, number 91 holds the reset term of a skew
+  buffer's write-load logic at 0, and number 105 loads a marker lock's lane
+  number outside the cycle of a completed word. The block's ports do not
+  show 17 or 105 in the bench runs; the unit testbenches of ``lane_rx`` and
+  ``lane_align`` catch both when applied by hand.
 - With a synchronizer model that takes a change late within the 0.8 ns
   bound, three bench runs of release 1.0 fail after a lane reset, because
   that bench expects the reset status at a fixed core edge (run record Lane

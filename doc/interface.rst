@@ -10,7 +10,7 @@ Parameters
 =================  =======  ===========================================
 parameter          default  meaning
 =================  =======  ===========================================
-``ELASTIC_DEPTH``  6        entries per lane elastic buffer, even, 4 to 16
+``ELASTIC_DEPTH``  12       entries per lane elastic buffer, even, 4 to 16
 =================  =======  ===========================================
 
 Ports
@@ -85,7 +85,10 @@ DPLL
    ``dpll_phase`` is updated every cycle. It is 0 in core reset. Otherwise it
    is the saturated signed value, in bits, of the data held in the block
    less SETPOINT, or, until the block buffer is primed, of the elastic term
-   alone (see the specification).
+   alone (see the specification). The elastic term counts each lane's fill
+   from the centre of its elastic buffer, so the word is negative when the
+   core runs ahead of the lanes and positive when it runs behind, before
+   alignment too.
 
 Full block buffer
    A payload word that arrives while the block buffer holds 128 words is
@@ -198,10 +201,12 @@ address  name               access  reset       content
 
 Unused bits read 0. LANE_MAP holds the map taken at the last alignment.
 A lane's occupancy warning in ELASTIC_EVENTS is set when the lane has gained
-enough words on the core's reads to use up the margin for lane wander
+enough words on the core's reads to come within two cycles of an overflow
 (Lateen-BMP specification, section Units and pipeline, lane_rx), and every
-overflow sets it together with the overflow bit. It stays clear in normal
-running at depth 6.
+overflow sets it together with the overflow bit. At depth 12 it stays clear
+up to a gain of 2 words on the centre. An overflow is reported before any
+word that may have been overwritten is read, so no such word reaches
+``dec_cw_data``.
 
 A value written to SETPOINT is kept as written. Priming compares the block
 buffer's fill with SETPOINT[16:9] words. The working range is the buffer's

@@ -136,44 +136,49 @@ lane_rx (four)
    register with no logic after it and crosses into the core through one
    ``sync_cell`` per bit. The read pointer stays in the core.
 
-   The core side reads as soon as a word is visible through the synchronized
-   write pointer, at most one word a cycle, and registers it with its own
-   valid bit. Underflow therefore costs only a bubble. The visible fill (the
-   synchronized write pointer less the read pointer, after this cycle's read)
-   goes to the phase detector. A visible fill above ``ELASTIC_DEPTH`` can only
-   follow an overwrite, so it is reported as an overflow and drops the
-   alignment.
+   The core side keeps a reserve in the buffer. After a lane start, a flush
+   or an overflow it waits until ``CENTRE`` + 1 words are visible through the
+   synchronized write pointer, and from then on it reads one word in every
+   cycle in which a word is visible, and registers it with its own valid bit.
+   ``CENTRE`` is (``ELASTIC_DEPTH`` - 4) / 2 - 1 words at depth 8 and above
+   (3 at depth 12), 1 at depth 6 and 0 at depth 4. The fill (the synchronized write pointer less
+   the read pointer, after this cycle's read) then stays at ``CENTRE`` while
+   the lane and the core run at one rate. A lane that runs slower than the
+   core takes the fill below the centre, and one that runs faster takes it
+   above. The fill goes to the phase detector. A lane that runs dry costs
+   only a bubble, and the reads go on as soon as a word is visible again.
+
+   A word becomes visible at most 3.85 lane cycles after it is written (see
+   Elastic depth), and its entry is written again ``ELASTIC_DEPTH`` lane
+   cycles after the write. A word is therefore read only within
+   ``ELASTIC_DEPTH`` - 4 core cycles of becoming visible. The core keeps the
+   synchronized write pointer of the last ``ELASTIC_DEPTH`` - 3 cycles, and a
+   word that was already visible that long ago and is still unread is not
+   read. That is an overflow, and so is a visible fill above
+   ``ELASTIC_DEPTH``. The overflow is a one-cycle pulse that drops the
+   alignment. The read pointer then skips to the write pointer seen in the
+   cycle before, and the reads wait for the centre again. No word that can
+   have been overwritten is read, at any depth.
 
    The occupancy warning tells software that a lane has run far enough
-   ahead of the core's reads to put a word at risk. It is raised on the core
-   side in every cycle in which the lane is read, outside an overflow, with a
-   visible fill of ``ELASTIC_DEPTH`` - 3 words or more (3 at depth 6), and it
-   is registered like the fill. The warning is high in the cycle of every
-   overflow pulse. It is not raised before the lane's first read after a
-   reset or flush, because the words written until then are dropped by
-   design.
+   ahead of the core's reads to near an overflow. It is raised on the core
+   side in every cycle, outside an overflow pulse, in which the unread word
+   at the read pointer has been visible for ``ELASTIC_DEPTH`` - 5 cycles or
+   more (at depth 8 and above), and in the cycle of every overflow pulse,
+   and it is registered like the fill. At depths 4 and 6 that wait would lie
+   within a cycle of the centre, so there the warning waits for the
+   overflow's own ``ELASTIC_DEPTH`` - 3 cycles and comes only with the
+   overflow. It is not raised before the lane's first read after a reset or
+   flush, because the words written until then are dropped by design.
 
-   A word that becomes visible behind a fill of *f* words is read *f* cycles
-   later, so it leaves its entry at most 3.85 + *f* lane cycles after it was
-   written (see Elastic depth), and the entry is written again
-   ``ELASTIC_DEPTH`` cycles after the write. With a gain of *g* words on the
-   reads the fill is *g*, or *g* + 1 in the cycles after a synchronizer that
-   took a pointer bit one edge late has caught up, because the reads had
-   followed the late pointer. The depth derivation keeps its half cycle for
-   lane wander up to a gain of ``ELASTIC_DEPTH`` - 5 words (1 at depth 6),
-   which never reaches the threshold. A gain of ``ELASTIC_DEPTH`` - 4 leaves
-   less than that margin and may raise the warning. A gain of
-   ``ELASTIC_DEPTH`` - 3 always raises it, and a word read at the longest
-   delay is then lost.
-
-   In normal running a lane gains at most one word, so the warning stays low
-   at depth 6. A lane off the core's rate gains a whole word only every
-   50,000 cycles at 20 ppm, and the DPLL acts on the first whole word that
-   the phase word shows. At depth 6 the warning can come with a second word
-   of gain and always comes with a third. With no DPLL, lanes 20 ppm fast
-   gain these within 100,000 and 150,000 cycles, 50 ppm fast within 40,000
-   and 60,000, and 2% fast within 100 and 150, before the first overflow. At
-   depth 4 the threshold is 1, which a late synchronizer alone can reach.
+   A word waits ``CENTRE`` cycles between becoming visible and its read when
+   the rates agree, a cycle more or less where a synchronizer takes a
+   pointer bit one edge earlier or later than for the word before, and *g*
+   cycles more once the lane has gained *g* words on the reads. At depth 12
+   the warning therefore comes at a gain of about 3 to 4 words and the
+   overflow at about 5 to 6. A lane 50 ppm fast gains a word every 20,000
+   cycles, so with no DPLL it overflows within about 100,000 to 120,000
+   cycles. At depth 6 the overflow comes at a gain of one to two words.
 
 lane_align (four)
    The bit aligner takes the 100 bits that start at the current bit offset
@@ -299,39 +304,46 @@ block_buffer (one)
 
 phase_detector (one)
    The phase word is the client data held in the block, in bits, less a set
-   point, sent as a saturated signed 16-bit word. The elastic term is the sum
-   of the four visible elastic fills of lanes out of reset, each weighted by
-   94, the client bits that a lane word carries (100 x 514/544, rounded). Once
-   the block buffer is primed, the held data is the block buffer's fill in
-   bits, plus the packer's bit offset, plus the elastic term, less SETPOINT.
-   Before that (in alignment, before priming, or unaligned) only the elastic
-   term is sent, so a core clock that runs slow is reported before alignment
-   and before the block buffer can refill. In core reset the word is 0. A fill
-   sample reaches ``dpll_phase`` in four cycles. At the ports, counting edges
-   as the interface does for the framer, a pull sampled at edge 1 lowers the
-   phase word sampled at edge 6 by 512 bits, and a decoded block sampled at
-   edge 1 raises the phase word sampled at edge 8 by its 257 bits at once.
+   point, sent as a saturated signed 16-bit word. Each lane word counts 94
+   bits, the client bits that it carries (100 x 514/544, rounded).
 
-   Words in the skew buffers and the deskew pipeline are not counted. A core
-   that runs ahead of the lanes therefore shows first as the elastic term
-   falling to 0, and then, once the uncounted words have run out, in steps
-   of one skipped read round (1,600 codeword bits, 1,512 client bits).
-   Before priming the phase word is the elastic term alone, which is never
-   negative, so it cannot show a fast core. Once primed, the block buffer
-   cannot refill, because the codeword stream runs at its full capacity when
-   the clocks agree, so a shortfall left by a core that ran ahead can be made
-   up only in the elastic buffers, as a gain of words on the reads. A lane
-   keeps below the occupancy warning (a fill of ``ELASTIC_DEPTH`` - 3 words)
-   up to a gain of ``ELASTIC_DEPTH`` - 5 words, because a late synchronizer
-   adds one word to the fill, and at a gain of ``ELASTIC_DEPTH`` - 3 a word
-   read at the longest delay is lost before any overflow (a visible fill
-   above ``ELASTIC_DEPTH``) is reported (see lane_rx). After priming the
-   elastic buffers can therefore take back a shortfall of at most 4 x 94 x
-   (``ELASTIC_DEPTH`` - 5) bits, which at depth 6 is 376 bits or 4 lane
-   words, one a lane. A skipped round is 16 lane words, 4 a lane, so at the
-   default depth the DPLL must act on the elastic term falling to 0 and
-   never let the core run so far ahead that a round is skipped once the
-   buffer is primed.
+   The elastic term is the sum over the lanes that have reached their centre
+   (since their last start, flush or overflow) of the fill less ``CENTRE``,
+   times 94. It is signed, so a core that runs ahead of the lanes shows at
+   once as the term falling below 0, and one that runs behind as the term
+   rising.
+
+   Once the block buffer is primed, the held data also counts the block
+   buffer's fill in bits, the packer's bit offset and the skew term, less
+   SETPOINT. The skew term is 94 times the lane words that the skew buffers
+   have gained since priming. It is counted once in each window of four slot
+   cycles, which holds one round decision: the words read from the elastic
+   buffers in the window, less 16 if the window started a round. It stays 0
+   while every lane is read in every cycle. A lane that runs dry lowers it by
+   a word for each bubble, and a skipped round raises it by 16 words while
+   the round's 1,512 client bits are missing from the codeword stream, so
+   the phase word falls steadily while a core that runs ahead uses up the
+   words in the skew buffers and shows no step when a round is skipped. The
+   round's bits reach the block buffer late by the decoder's latency, which
+   lifts the word by up to 1,504 bits for that time.
+
+   Before priming (in alignment, before priming, or unaligned) only the
+   elastic term is sent, so the core clock is steered before alignment and
+   while the block buffer fills. In core reset the word is 0. A fill sample
+   reaches ``dpll_phase`` in four cycles. At the ports, counting edges as the
+   interface does for the framer, a pull sampled at edge 1 lowers the phase
+   word sampled at edge 6 by 512 bits, and a decoded block sampled at edge 1
+   raises the phase word sampled at edge 8 by its 257 bits at once.
+
+   A DPLL that holds the phase word near 0 keeps every elastic buffer near
+   its centre, with ``CENTRE`` words a lane (1,128 bits at depth 12) of
+   reserve against a core that runs ahead and ``ELASTIC_DEPTH`` - 5 -
+   ``CENTRE`` words a lane (4 at depth 12) of room above it. Once primed, the codeword stream
+   runs at its full capacity when the clocks agree, so neither the skew
+   buffers nor the block buffer can refill. Data that a core running ahead
+   took from them is made up in the elastic buffers when the DPLL brings the
+   phase word back to 0: at depth 12 a skipped round (4 lane words a lane)
+   fits above the centre.
 
 config_port (one)
    Parses request packets, keeps the registers and sends one reply a request.
@@ -357,17 +369,37 @@ Elastic depth
 A word becomes visible to the core 2.1 to 3.85 cycles after it is written:
 one to two cycles of synchronizer, up to one cycle of phase, and up to 0.85
 cycle of Gray path, bounded at 800 ps. The entry is overwritten
-``ELASTIC_DEPTH`` lane cycles after it is written. While the DPLL settles the
-core may run slower than the lanes, and the phase word sees that only as
-whole visible words. At least one whole word of visible fill growth must
-therefore fit between the read delay and the overwrite, with margin for lane
-wander:
+``ELASTIC_DEPTH`` lane cycles after it is written, so a word stays safe to
+read for ``ELASTIC_DEPTH`` - 4 cycles after it becomes visible (0.15 cycle
+to spare). Within that wait the buffer must hold, in lane words:
 
-``ELASTIC_DEPTH`` >= 3.85 + 1 + 0.5, rounded up to an even number: 6.
+* ``CENTRE``, the reserve that a core running ahead of the lanes draws on
+  and that the phase word shows before any lane runs dry;
+* one word for a synchronizer that takes a pointer bit an edge earlier than
+  for the word before;
+* four words of room above the centre, which take back one skipped read
+  round (four lane words a lane) when the DPLL brings the phase word back
+  to 0, since neither the skew buffers nor the block buffer can refill.
 
-Depth 4 leaves 0.15 cycle at the worst read delay and loses a word before
-the phase word can show any drift, so it is not used although the range
-accepts it. The depth is chosen for size among 6 to 16.
+With a reserve of 3 words, which is 1,128 bits on the phase word:
+
+``ELASTIC_DEPTH`` >= 4 + 3 + 1 + 4 = 12.
+
+The design uses depth 12. From depth 8 up ``CENTRE`` follows the depth as
+(``ELASTIC_DEPTH`` - 4) / 2 - 1, so that depth 16 keeps 5 words below the
+centre and 6 above; depth 6 keeps 1 word and depth 4 none. The RTL accepts
+every even depth from 4 to 16 with the same throughput, and at every depth
+an overwritten word is never read, because the overflow comes first.
+
+Below 12 the room above the centre cannot hold a skipped round, so the DPLL
+must keep a core that runs ahead within the reserve. With the model DPLL of
+the integration notes (section Client-recovery DPLL), the lane-reset runs
+pass at depths 6, 8, 12 and 16. At depth 6 the room above the centre is one
+to two words, so a lane that runs off the core with no DPLL overflows after
+one to two words of gain. Depth 4 has no room above its reads: a lane that
+gains a fraction of a word overflows, and a lane that stays fast overflows
+again after each restart and never realigns. At depth 4 the mapping is
+therefore lossless only while no lane runs faster than the core.
 
 Test
 ----
@@ -444,7 +476,9 @@ limits, but the core tree's skew over every sink, the SRAM clock pins
 included, misses 80 ps by that lead. Bringing the SRAMs within 80 ps of the
 flip-flops would need about one hold cell on each of their inputs.
 
-The SRAMs are hung on the tree first. Each clock gate whose registers'
+Before the tree is built, each clock gate is placed at the middle of the
+registers that it clocks, where the tree builder roots its branch. The SRAMs
+are hung on the tree first. Each clock gate whose registers'
 mean arrival lies more than 12 ps from the tree's mean at SS is then hooked
 to the tree net that brings them nearest the mean at both corners, since
 the tree builder balances gated branches only coarsely. The registers right
@@ -453,8 +487,8 @@ get leaves of their own, brought to the mean arrival, which the port
 budgets and sign-off's port skew take as the block's own. At the mean
 arrival each input still needs about 30 ps of delay at FF: 10 ps of hold
 uncertainty, the 5% derates on two clock paths that share only the upper
-levels, the hold time and the routed ECO's margin, which aims at 12 ps
-(sign-off read +10.7 ps in the whole run of commit 239f22b). The flow can
+levels, the hold time and the routed ECO's margin, which aims at 10 ps
+(sign-off reads hold about 3.5 ps below the ECO's own figure). The flow can
 also move each clock gate by the shift that leaves the least hold delay,
 but that spread the core skew past 80 ps, so it is off. The leaves are
 BUFx12 in LVT and the levels above them in SLVT. The scan chains visit

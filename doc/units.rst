@@ -27,7 +27,7 @@ module            ports
 lane_rx
 -------
 
-Parameter ``DEPTH`` (``ELASTIC_DEPTH``).
+Parameters ``DEPTH`` (``ELASTIC_DEPTH``) and ``CENTRE``, the words held below the reads.
 
 ==================  ===  =====  ========  ================================================
 port                dir  width  domain    function
@@ -44,8 +44,12 @@ port                dir  width  domain    function
 ``word_valid``      out  1      core      ``word_data`` is new this cycle
 ``lane_ready``      out  1      core      flush done and lane status clear for two cycles
 ``fill``            out  5      core      visible fill after this cycle's read
-``overflow``        out  1      core      pulse: visible fill above ``DEPTH``
-``warn``            out  1      core      visible fill at ``DEPTH`` - 3 or more on a read
+``overflow``        out  1      core      pulse: a word unread ``DEPTH`` - 3 cycles after it
+                                          became visible, or a visible fill above ``DEPTH``
+``warn``            out  1      core      a word unread ``DEPTH`` - 5 cycles after it became
+                                          visible, or an overflow
+``centred``         out  1      core      the reads have started from the centre since the
+                                          last start, flush or overflow
 ==================  ===  =====  ========  ================================================
 
 lane_align
@@ -123,6 +127,8 @@ port                     dir  width  function
 ``phase``                out  2      free-running slot phase
 ``deskew_load``          out  1
 ``round_go``             out  1
+``round_skip``           out  1      a round decision while aligned that found a stream
+                                     with no unread word
 ``aligned``              out  1
 ``slip``                 out  64     16 x 4: each stream's marker position at alignment
 ``stream_lane_hi``       out  16     bit 3 of each stream's PCS lane number
@@ -154,9 +160,10 @@ starts a round of four output cycles in which ``head_valid`` is 1.
 lane_crossbar
 -------------
 
-Inputs ``aligned``, ``head``, ``head_valid``, ``head_phase``, ``head_first``
-and ``stream_of_lane``; outputs the registered ``dec_cw_data``,
-``dec_cw_valid``, ``dec_cw_start`` and ``dec_cw_offset``.
+Inputs ``scan_en``, ``aligned``, ``head``, ``head_valid``, ``head_phase``,
+``head_first`` and ``stream_of_lane``; outputs the registered
+``dec_cw_data``, ``dec_cw_valid``, ``dec_cw_start`` and ``dec_cw_offset``.
+The data register's clock gate takes ``scan_en``.
 
 packer
 ------
@@ -198,9 +205,10 @@ port                     dir  width  function
 phase_detector
 --------------
 
-Inputs ``elastic_fill`` (4 x 5), ``lane_ready`` (4), ``primed``,
-``fill_words`` (8), ``bit_offset`` (9), ``setpoint`` (17); output the
-registered ``dpll_phase`` (16).
+Parameter ``CENTRE``. Inputs ``elastic_fill`` (4 x 5), ``centred`` (4),
+``lane_read`` (4, the lanes' ``word_valid``), ``slot`` (2, the slot phase),
+``round_skip``, ``primed``, ``fill_words`` (8), ``bit_offset`` (9),
+``setpoint`` (17); output the registered ``dpll_phase`` (16).
 
 config_port
 -----------
