@@ -45,6 +45,8 @@ date        depth  stage reached  setup WNS      setup TNS  hold WNS     overflo
 2026-12-23  6      routed, ECO    -3,381 ps (S)  -3,381 ps  +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst
 2026-12-23  6      routed, ECO    +41.6 ps (S)   0          +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst (sdc)
 2026-12-23  6      routed, ECO    +41.6 ps (S)   0          +10.3 (S)    n/a       0 (0 S)     14,560 (S)  2026-12-23-buffer-reset.rst (whole run)
+2026-12-23  12     routed, ECO    +19.4 ps       0          +8.4 ps      180 (A)   0           not kept    2026-12-23-elastic-centre.rst
+2026-12-23  12     routed, ECO    +22.4 ps (S)   0          +7.3 (S)     180 (A)   0 (0 S)     15,968 (S)  2026-12-23-elastic-centre.rst (whole run)
 ==========  =====  =============  =============  =========  ===========  ========  ==========  ==========  ==============================
 
 Placement rows are read with ideal clocks and placement parasitics, so
