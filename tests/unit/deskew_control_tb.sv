@@ -6,6 +6,8 @@ module deskew_control_tb;
   localparam int SPACING = 21;
   localparam int PERIOD = SPACING * 68;
   localparam int PERIOD_CYCLES = PERIOD * 4 / 10;
+  // a whole run ends at about 31,900 ns (the PASS line gives the time)
+  localparam real WATCHDOG_NS = 200000.0;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -96,6 +98,7 @@ module deskew_control_tb;
     .sb_overflow      (sb_overflow),
     .lock_lost        (lock_lost),
     .elastic_overflow (elastic_overflow),
+    .buffer_overflow  (1'b0),
     .force_realign    (force_realign),
     .rd_marker        (rd_marker ^ marker_flip),
     .rd_marker_pos    (rd_marker_pos ^ position_flip),
@@ -103,6 +106,7 @@ module deskew_control_tb;
     .phase            (phase),
     .deskew_load      (deskew_load),
     .round_go         (round_go),
+    .round_skip       (),
     .aligned          (aligned),
     .slip             (slip),
     .stream_lane_hi   (stream_lane_hi),
@@ -401,8 +405,14 @@ module deskew_control_tb;
     if (errors != 0) begin
       $fatal(1, "FAIL deskew_control_tb: %0d errors", errors);
     end
-    $display("PASS deskew_control_tb");
+    $display("PASS deskew_control_tb at %0.1f ns", $realtime);
     $finish;
+  end
+
+  // a step that waits for an event that never comes fails rather than hangs
+  initial begin
+    #(WATCHDOG_NS);
+    $fatal(1, "FAIL deskew_control_tb: still running at %0.1f ns", $realtime);
   end
 
 endmodule
