@@ -43,7 +43,7 @@ coverage:
 early: $(PNR_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early
 
-test: bench sim-loop sim-random-sync mutants coverage place pnr-gate equiv-placed early check-floorplan
+test: bench sim-loop sim-unit sim-random-sync mutants coverage place pnr-gate equiv-placed early check-floorplan
 
 # own checks on the final layout
 vt-share: $(PNR_FINAL_DEF)
