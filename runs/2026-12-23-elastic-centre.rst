@@ -95,13 +95,22 @@ warning first read with its overflow, 943 cycles ...") and no warning ("ELASTIC_
 
 Other runs on main's RTL: ``make sim`` 12 of 12, ``make sim-random-sync`` 36
 of 36 (the drift run no longer cut), ``make sim-occupancy`` 7 of 7, ``make
-sim-long`` 2 of 2, ``make sim-reset`` and ``make sim-unit`` pass. ``make
+sim-long`` 2 of 2 and ``make sim-reset`` pass. ``make
 sim-depth`` passes 33 of 34: at depth 6 the lanes 20 ppm fast overflow at
 54.1 us after 1.15 words of gain, which the specification states for depth 6.
 
 The lane_rx unit bench (commit fac8507) now runs the lane 5,000 ppm fast into
 overflow and requires each overflow to be a single pulse. It had run every
 depth with a centre of 3, and now takes the top's centre for the depth.
+
+``make sim-unit`` did not end: ``deskew_control_tb`` left the block buffer's
+overflow input of deskew_control open since commit 6f72896 and waited for
+a marker that never came (over 30 minutes on main and on commit 4cf53d3),
+and ``phase_detector_tb`` still drove a port that the detector no longer
+has. Both benches now follow the RTL, the first with a watchdog, the
+second with the skew term in its model (commit 3be9499), and the nine unit
+benches pass in 8 s. ``make test`` and continuous integration run them
+since commit fbca01b.
 
 Power and the clock gates
 -------------------------
@@ -210,6 +219,28 @@ stood), as the unit tests' notes record.
 
 The figures went into this clone's ``runs/signoff.csv``, committed with this
 record.
+
+Second whole run, with the locked limits
+----------------------------------------
+
+The same command in a fresh clone of commit 2de86de (the documents and this
+record on top of fac8507; no RTL, constraint or flow file changed), placed
+beside the specification's locked limits, rebuilt the same routed DEF and
+ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 7 s
+    PASS  bench        19 of 19 items passed, 1066 s
+    PASS  slack        42 of 42 items passed, 1791 s
+    PASS  mutants      2 of 2 items passed, 1974 s
+    PASS  routing      5 of 5 items passed, 3695 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS lateen_bmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``runs/signoff.csv`` is identical to that of the run of commit fac8507,
+its mutation run left the same survivors (17, 91 and 105), and its own
+checks passed but for ``clock-sinks``, as listed. It ran beside the unit
+bench work below and took longer (routing ended at 3,695 s against 2,866 s).
 
 What was not run
 ----------------
