@@ -246,3 +246,10 @@ What was not run
 ----------------
 
 ``make top-trial-flips`` was not run on main's layout. No release was made.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 807f44d, with an empty HOME, passed
+12 of 12 in 1,209 s (lanes: layout 291 s, bench 1,209 s, mutants 715 s).
+The bench lane now holds the loop runs (250 s) and the unit benches (5 s).
